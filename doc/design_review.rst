@@ -1,0 +1,171 @@
+Quemado-AHM design review
+=========================
+
+The plan was reviewed before design work by readers who had no part in it and
+worked only from the requirements and the plan. They walked concrete cases
+through it and kept only the faults they could show. Findings R1 to R9 came
+from that review and were fixed in the plan. Findings S1 to S4 came from a
+second reading and were checked against the current specification. The bench
+runs are runs of ``tb/ahm_tb.sv`` selected with ``+test=NAME``.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Valid beats at cycles 0, 2, 3 and 6. Beat 1 is held and reads banks 2
+       and 3 at cycle 10, writing at 13. The old hold ended after the
+       two-cycle gap, so beat 3 read banks 2 and 3 at 13, in the cycle of
+       their write, and every later beat collided until the next odd gap.
+     - High
+     - The hold is a parity rule. A beat is held when its antenna bit 0 does
+       not match its banks' read phase on arrival, so the hold changes only
+       after a gap of odd length.
+     - ``r1_gaps`` (gap patterns (1,2), (2,1), (1,1), (2,2) and random
+       ``lane_tvalid`` at 69%, with an assertion that no macro is read and
+       written in one cycle)
+   * - R2
+     - RE k in identity order and RE k+1 in the order 6, 7, 4, 5, 2, 3, 0, 1
+       met the old contract, yet antenna 6 sat in beats 6 and 8. Its second
+       read (cycle 15) came before its first write (cycle 16), and a sample
+       was lost in a stream called lossless.
+     - High
+     - Every RE of a slot puts each antenna on the same lane and beat, so an
+       antenna recurs exactly eight valid beats apart. A stream that breaks
+       this loses the older update and raises ``HAZARD_COUNT``.
+     - ``r2_order`` (that stream with the stated loss and count, and random
+       legal streams with a hazard count of zero)
+   * - R3
+     - The slice advanced its slot count when the slot-end beat passed its
+       input, so the last six beats of a slot reached the add stage in the
+       old page with the new epoch and restarted their subband-31 records at
+       one sample.
+     - Medium
+     - The 2-bit epoch is attached to the beat at cycle 0, with the page as
+       its bit 0, and travels with it.
+     - ``r3_slot_end`` (slot end at full rate in identity order, subband-31
+       records compared with the model)
+   * - R4
+     - A full slot on page 0 (epoch 0), three one-RE slots whose passes all
+       abort before antenna 63 is read, then a full slot on page 0 with epoch
+       4, equal to 0 modulo 4. Record (63, 20) still holds slot 0's sums with
+       a matching epoch and is added to.
+     - High
+     - The readback applies the epoch check, and the statistics partition
+       counts, per page, passes whose readback did not complete. A slot on a
+       page with two such passes gives no result and counts as an overrun.
+     - ``r4_alias`` (that slot sequence against the model)
+   * - R5
+     - With a toggle handshake, a ring reset after an odd number of commits
+       made the core copy the reset values mid-slot, and after an even number
+       it copied nothing. A core reset alone was the mirror case.
+     - High
+     - After a ring reset the ring commits its defaults once and the core
+       takes them at its next swap. After a core reset the core requests a
+       fresh commit, and ``lane_tready`` rises once that copy and the bank
+       clear are done. New configuration is applied only at a swap.
+     - ``r5_resets`` (each reset alone in mid-traffic after odd and even
+       numbers of ring writes, with an access in the first cycle after each
+       reset ends)
+   * - R6
+     - ``rst_n`` falls just after edge c. ``lane_tready``, a scan flop with a
+       synchronous clear, still reads 1 at edge c+1, so the FFT counts a beat
+       that the design drops, and ``res_tvalid`` keeps offering words until
+       the reset pipeline reaches the statistics partition.
+     - High
+     - The asynchronously asserted core reset forces ``lane_tready`` and
+       ``res_tvalid`` low at the top ports from the cycle in which it falls.
+     - ``r5_resets`` (``rst_n`` asserted just after an edge with
+       ``lane_tvalid`` and ``res_tready`` high, no handshake from the next
+       edge on)
+   * - R7
+     - Healthy antennas at 100 and antennas 0 and 1 at 0. The clipped corner
+       window {0, 0, 100, 100} cannot flag antenna 0 under any choice of
+       median for an even count.
+     - High
+     - The window centre is the antenna's row and column, each clamped to 1
+       to 6, so every antenna is judged against nine values.
+     - ``r7_windows`` (failed pairs at each corner and edge, and a window
+       whose deviation is zero)
+   * - R8
+     - The plan put the top's power straps on M8 while the top routes to M7.
+     - Medium
+     - Nothing above M7 at the top, power included. Vertical M7 straps join
+       the partitions' M6 supply pins through V6 and are the top's supply
+       pins.
+     - CI layer check, and sign-off routing at the top
+   * - R9
+     - The kit's Liberty gives about 3 mW for every macro clocked each cycle.
+       Adding 3 mW on top doubled the banks' current for IR, and the
+       free-running 64x21 macros drew about 3 mW each against the 0.4 mW of
+       the requirement.
+     - Medium
+     - No macro power is added in the locked limits. The 64x21 macros are
+       clocked through the statistics engine's clock gate. Our own check reads
+       each macro's power from the sign-off power report, and the project's
+       configuration adds the difference where the workload gives less than
+       3 mW or 0.4 mW.
+     - Sign-off power runs of a slice and of the statistics partition, then
+       the IR runs at every level
+   * - S1
+     - ``res_tready`` is held low across several slots, so no pass starts
+       and page 1 is never read back after slot 1. Slot 3 touches only
+       subbands 0 to 15, so slot 5 (epoch 1 again) adds to slot 1's stale
+       rows on subbands 16 to 31.
+     - High
+     - Handled by the specification. A pass dropped while it waits, or never
+       started, counts as not completed for its page, so page 1 reaches a
+       count of 2 and slot 5 is marked unclean, read back and counted as an
+       overrun.
+     - ``s1_stalled_passes``
+   * - S2
+     - Readback beats of an aborted pass, still in the top's transport
+       registers, are taken as the start of the next pass.
+     - High
+     - Handled by the specification. ``rb_req`` carries the epoch, every
+       readback beat carries ``rb_epoch``, and the partition discards beats
+       whose epoch is not the running pass's. A slice sends nothing more for
+       an epoch once a request for another arrives, and two passes of one
+       epoch are four swaps apart, so a stale beat cannot alias.
+     - ``s2_stale_beats``
+   * - S3
+     - A configuration committed during slot k is applied at the swap that
+       ends slot k. Read live, it would judge slot k's pass with the new
+       thresholds, and a pass that starts late could see two configurations.
+     - Medium
+     - Handled by the specification. The finished slot's configuration
+       travels with ``cfg_swap``, and the pass keeps it until it ends.
+     - ``s3_config``
+   * - S4
+     - A core reset of three cycles loses a toggle request for a fresh
+       configuration, so ``lane_tready`` never rises.
+     - High
+     - Handled by the specification. The core reset is stretched to at least
+       64 cycles, and the refresh request is a level held until the commit
+       has been copied.
+     - ``s4_short_reset``
+
+Checked and found sound
+-----------------------
+
+The review also recomputed these budgets and found them met.
+
+* The 256-bit record holds 2,047 samples without overflow in any field.
+* Lane input to accumulator write is 11 cycles, or 12 while the hold is on.
+* The readback takes about 3,400 cycles at the carrier's load, and the pass
+  about 34,000 cycles in the worst case of full-rate bursts with eight median
+  comparators.
+* A slice's four bank columns take about 198 um of its 205 um width.
+* The north strip, the south strip and the channel beside slice 3 have about
+  twice the tracks their buses need.
+* The longest top hop, about 860 um on M4 with repeaters, takes about 880 ps
+  of the 943 ps period.
+* The ECO needs about 70 cells a slice, against the 150 allowed.
