@@ -68,6 +68,20 @@ row read again before its write lands     the older update (overwritten by the n
 A slice's "second" sample is the one on the higher slice lane. Slice lane 0
 takes the lower-numbered top lane of the two that the crossbar gives it.
 
+Throughput and load
+~~~~~~~~~~~~~~~~~~~
+
+The design accepts a beat of eight samples in every cycle, 8.48 G samples/s
+at 1.06 GHz. We size the rest of the design for a 100 MHz carrier at 30 kHz
+subcarrier spacing. It has 3,276 subcarriers and 28,000 symbols a second, so
+64 antennas deliver 3,276 x 28,000 x 64 = 5.87 G samples/s. That is 69% of
+the peak, and the budgets below round it to 70% and call it the carrier's
+load. One symbol is 3,276 REs, or 26,208 beats, and a symbol period is about
+37,860 cycles. A slot of 14 symbols lasts 0.5 ms, about 530,000 cycles.
+
+With the default ``SUBBAND_WIDTH`` of 103, the 32 subbands span 3,296 REs, so
+every subcarrier falls in one of them and subband 31 takes the last 83.
+
 Slices
 ------
 
@@ -152,6 +166,24 @@ the result with the beat's epoch. A non-null sample is not added when the
 record's ``N`` is 2047, and a null sample is not added when ``N0`` is 2047, so
 no field can overflow (2047 samples of the largest ``p``, 2^23, need 34 bits).
 
+In normal operation the limit is far away. With the default width a record
+collects 103 REs in each of 14 symbols, 1,442 samples a slot. It reaches
+2,047 only with a width of 147 or more, or in subband 31 when the width is
+too small for the carrier, because the subband number saturates there. The
+table shows the margin of each field after 2,047 samples, with I and Q from
+-2048 to 2047 and the reference from -32768 to 32767. The largest terms come
+from I = Q = -2048 (and rI = rQ = -32768 for ``xr``).
+
+================ ============== ===================== ============ ======
+field            largest term   after 2,047 samples   bits needed  bits
+================ ============== ===================== ============ ======
+``N``, ``N0``    1              2,047                 11           11
+``P``, ``P0``    2^23           1.72e10, below 2^34   34           35
+``SI``, ``SQ``   2,048          4,192,256             23 signed    23
+``C2R``, ``C2I`` 65,536         1.34e8, below 2^27    28 signed    29
+``XR``, ``XI``   131,072        2.68e8, below 2^28    29 signed    29
+================ ============== ===================== ============ ======
+
 Banks
 ~~~~~
 
@@ -191,6 +223,34 @@ read-modify-write closes in four, so no forwarding is needed. Each bank
 compares the row of every read with the row of the write still in flight; a
 match increments ``HAZARD_COUNT`` (the later update overwrites the earlier one).
 
+Latency
+^^^^^^^
+
+Lane input to accumulator write may take at most 12 cycles. Take a beat that
+the port registers capture on edge 0. Its write data, address and enable are
+at the macro pins in cycle 10, and the macro stores them on the edge that
+ends cycle 10, eleven edges after capture. The hold adds one cycle, so the
+bound is met with no cycle to spare while the hold is on. A stage added
+anywhere on this path must be paid for by removing another.
+
+Bank slots
+^^^^^^^^^^
+
+In identity order at full rate, beat 0 of an RE carries antennas with bit 0
+clear and beat 1 those with bit 0 set. Beat 0 reads banks 0 and 1 in cycle 7
+and writes them in cycle 10, and beat 1 reads banks 2 and 3 in cycle 8 and
+writes them in cycle 11. Bank 0 therefore reads in cycles 7, 9, 11 and so on,
+and writes in the even cycles between. Its read-modify-write of one row takes
+cycles 7 to 10. The same antenna comes back with beat 8, which reads the row
+in cycle 15, four cycles after the write has landed.
+
+A gap moves the beats against the banks' phase. With beats at cycles 0, 1
+and 3, beat 2 would read banks 0 and 1 in cycle 10, a write cycle, so it is
+held and reads in cycle 11. Beat 3 is held as well, and so is every later
+beat until another gap of odd length. The hold is never released without a
+gap of at least one cycle, so it cannot bring two beats of one antenna closer
+than eight cycles.
+
 After core reset each bank writes zero (epoch 0) to all 256 rows, then raises
 ``stat_ready``.
 
@@ -213,6 +273,15 @@ local antennas 0 to 15 and, within an antenna, subbands 0 to 31.
 A slice stops a readback, mid-record if need be, when a beat of epoch ``e+2``
 (the same page) reaches its input, or when a request with another epoch
 arrives. It sends nothing more for ``e``.
+
+A slice's page holds 512 records (16 antennas of 32 subbands). A bank offers
+a read slot every second cycle, and at the carrier's load updates take 70% of
+them, so a bank has a free slot every 6.7 cycles on average. Read in output
+order, one bank at a time, the page takes about 512 x 6.7 = 3,400 cycles, or
+about 3,500 with the start and end of the pipeline. The bus needs four cycles
+a record (2,048 for the page), so at this load the free read slots set the
+length. At full rate no slot is free and the readback waits. The worst case
+is in the pass length below.
 
 Statistics partition
 --------------------
@@ -257,6 +326,10 @@ Four reduction lanes, one per slice, sum each antenna's 32 records field by
 field into totals ``Nt`` (16 bits), ``N0t`` (16), ``Pt`` (40), ``P0t`` (40),
 ``SIt`` and ``SQt`` (28, signed), ``C2Rt``, ``C2It``, ``XRt`` and ``XIt`` (34,
 signed).
+
+Each total is five bits wider than its record field, which is enough for 32
+full records. For example, ``Pt`` reaches at most 32 x 1.72e10 = 5.49e11,
+just below 2^39.
 
 Metrics
 ~~~~~~~
@@ -328,15 +401,45 @@ The pass length is counted from the swap to the cycle in which the last
 result word is first offered, and is kept in ``PASS_CYCLES`` (saturating at
 65535).
 
+Pass length
+~~~~~~~~~~~
+
+At the carrier's load a pass must end within 40,000 cycles of its swap. It is
+the readback, which the reduction follows beat by beat, then the log
+conversion, the median engine and the result stream. For the median engine
+we assume that each of the 320 windows (64 antennas, five metrics) is ranked
+by comparing all 36 pairs of its nine values, once for the median and once
+for the deviation. That is about 23,000 comparisons, 2,880 cycles with 8
+compare units, 1,440 with 16 and 720 with 32. The log conversion, the
+engine's control and the 64 result words get an allowance of 3,000 cycles.
+
+=============================== ========================= ===================
+step                            carrier's load, 16 units  worst case, 8 units
+=============================== ========================= ===================
+wait for free read slots        within the readback       26,208
+readback                        3,500                     2,048
+median engine                   1,440                     2,880
+log conversion, control, stream 3,000                     3,000
+total                           about 8,000               about 34,100
+=============================== ========================= ===================
+
+The worst case has the swap followed at once by a whole symbol at full rate,
+which leaves no read slot free for 26,208 cycles. The readback then runs at
+the bus's rate in the gap after the symbol, about 11,650 cycles long, which
+holds it with room to spare. This assumes that the FFT delivers each symbol
+within its own symbol period. Two symbols back to back at full rate would
+take the pass past 40,000 cycles. The figures also assume that ``res_tready``
+stays high, because a stalled stream adds its stall to the pass.
+
 Clocks, resets and configuration
 --------------------------------
 
-========== =========== ======================================= ==============
-clock      source      period                                  used in
-========== =========== ======================================= ==============
-``clk``    top, west   0.943 ns in ``func``, 10 ns in ``shift`` every level
-``ring_clk`` top, north 10 ns, asynchronous to ``clk``          top only
-========== =========== ======================================= ==============
+============ =========== ======================================== ==============
+clock        source      period                                   used in
+============ =========== ======================================== ==============
+``clk``      top, west   0.943 ns in ``func``, 10 ns in ``shift`` every level
+``ring_clk`` top, north  10 ns, asynchronous to ``clk``           top only
+============ =========== ======================================== ==============
 
 ``rst_n`` resets the core (``clk``) domain and ``ring_rst_n`` the ring
 domain. Each is synchronized at the top with asynchronous assertion and
@@ -388,3 +491,167 @@ Each partition has eight scan chains; the top joins them in floorplan order
 into eight top-level chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains
 never mix clock domains. ASAP7 scan flops have no asynchronous reset, so only
 the reset synchronizers use one.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``clk`` enters on the west edge of the top. The top's tree drives the top's
+own registers and the ``clk`` pin of each partition, and each partition
+builds its own tree from that pin. Every signal between the top and a
+partition runs from a register to a register, for example from the transport
+register beside a slice to that slice's input registers, so a boundary path
+is one short wire and its hold margin depends on the skew between the two
+trees. The top therefore balances its registers beside each partition to that
+partition's insertion delay, as given in the partition's timing views.
+
+``ring_clk`` enters on the north edge and reaches only the ring nodes and the
+ring side of the two crossings. Every signal between the domains passes a
+synchronizer, and no path between them is timed as synchronous.
+
+The lane registers, the bank pipeline and the statistics engine are gated
+through the clock gate wrapper. The three ``fakeram7_64x21`` macros sit
+behind the statistics engine's gate, so they are clocked only during a pass.
+The bank macros are clocked every cycle. In ``shift`` every gate is open and
+every clock runs at 100 MHz.
+
+Floorplan
+---------
+
+The data flows west to east and the floorplan follows it. Every figure in
+this section is an estimate, made from the cell estimates of the
+requirements at about 0.18 um2 a cell, and is recomputed from the first
+synthesis.
+
+Top
+~~~
+
+The four slices stand in one row, ``u_slice0`` at the west end, with 10 um
+channels between them. The statistics partition stands east of ``u_slice3``
+across another 10 um channel, its bottom edge in line with the slices'. A
+strip about 20 um high runs north of the row. It carries the lane transport
+from the port registers and the lane crossbar at the west end to each
+slice's north edge, and it holds the ring nodes. A strip about 15 um high
+runs south of the row and carries the readback east. The readback turns
+north into the channel beside ``u_slice3`` to reach the statistics
+partition's west edge, which makes that channel the most crowded spot of the
+top. Results and alarms leave from a narrow band at the east edge.
+
+============================= ============== ===============================
+part                          size (um)      how it is reached
+============================= ============== ===============================
+slice                         205 x 136      four in a row
+statistics partition          80 x 80        east of ``u_slice3``
+channels                      10 wide        four, between partitions
+row width                     940            4 x 205 + 80 + 4 x 10
+west and east bands           30 together    ports, crossbar, result band
+die                           970 x 171      136 + 20 + 15 high
+============================= ============== ===============================
+
+The die is 165,900 um2, of which the partitions take 117,900. The top's own
+10,000 cells need about 1,800 um2, so the top's size is set by the row and
+by the tracks its buses need, not by its cells. The utilization target does
+not apply to the top.
+
+Tracks at the top
+~~~~~~~~~~~~~~~~~
+
+A slice takes 99 lane wires (two lanes of I, Q, antenna, null and clip with
+their valids, the reference and the markers) and 8 configuration wires from
+the north strip, and gives 68 readback wires to the south strip. The busiest
+cross-section of each strip is counted below, with the horizontal tracks of
+M4 (48 nm pitch) and M6 (64 nm) and, in the channel, the vertical tracks of
+M3 (36 nm), M5 (48 nm) and M7 (64 nm).
+
+======================================= ========= =========== =========
+place                                   wires     tracks      ratio
+======================================= ========= =========== =========
+north strip, west of ``u_slice0``       about 430 about 730   1.7
+south strip, west of the channel        275       about 550   2.0
+channel beside ``u_slice3`` (10 um)     275       about 640   2.3
+======================================= ========= =========== =========
+
+M2 adds about 550 tracks to the north strip where the top's cells leave it
+free. The longest hops are about 860 um (the crossbar to ``u_slice3``, and
+the readback of ``u_slice0`` to the statistics partition). On M4 with
+repeaters such a hop takes about 880 ps, which fits one cycle of 943 ps
+less the 28 ps of setup uncertainty, so each is a single register to
+register cycle.
+
+Slice
+~~~~~
+
+The slice's eight ``fakeram_256x128`` macros (16.72 x 84 um each) form four
+bank columns. In each column the two macros of a bank face each other across
+a logic channel about 16 um wide. The left macro is mirrored (MY), so both
+pin edges face the channel, which holds the bank's read, add and write
+registers. A column is 2 x 16.72 + 16 = 49.4 um wide and the four take
+198 um of the 205 um width. The 7 um left over are shared by the two edges
+and the three gaps between columns, where only the pinless backs of macros
+meet. The 52 um above and below the macros hold the lane arithmetic, the
+subband counters and the update crossbar (north) and the readback registers
+(south). The update buses reach the channels from the north on M5, over the
+macros.
+
+A channel is 16 x 84 um, 1,344 um2. Its bank holds about 800 scan flops of
+about 0.36 um2, some 300 um2, plus the 256-bit adders. Pin access is the
+tight part. Each macro has 267 signal pins on its 84 um edge on M4, one
+every 0.31 um, and the channel takes 534 of them from its two sides.
+
+Statistics partition
+~~~~~~~~~~~~~~~~~~~~
+
+The statistics partition is about 80 x 80 um. Its three ``fakeram7_64x21``
+macros (5.51 x 11.2 um each) stand along the north edge. The four readback
+buses enter the west edge and ``res_*`` and ``alarm`` leave the east edge.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the area of cells, taps and macros over the core area, and
+must be at least 56% in each partition. Every partition outline is a
+rectangle.
+
+======================= ============ ============ =========== ============
+partition               core (um2)   macros (um2) cells (um2) utilization
+======================= ============ ============ =========== ============
+slice, 205 x 136        27,880       11,236       4,377       56%
+statistics, 80 x 80     6,400        185          3,600       59%
+======================= ============ ============ =========== ============
+
+For the slice we solved for the cell area, which gives 0.18 um2 a cell for
+24,000 cells. The same figure gives the statistics partition 59% at
+80 x 80 um, and 56% at about 82 x 82 um.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Partitions route up to M6 and the top up to M7. Because M7 is vertical, a top
+wire crosses a partition only north to south. Every east-west bus of the top
+must therefore run in a strip or a channel.
+
+Power
+-----
+
+Each partition has M1 and M2 rails along its rows and M5 (vertical) and M6
+(horizontal) straps, with its supply pins on M6. The macros' own M4 rails
+are joined by the M5 straps that cross them. The top uses nothing above M7,
+power included. Its strips get the same M1, M2, M5 and M6 grid as a
+partition, and vertical M7 straps run over the whole die, join the
+partitions' M6 pins through V6 and are the top's supply pins.
+
+The static IR drop may be 3% of the supply on each rail. The drops of the
+levels add, because a cell in a slice sees the top's drop at the slice's M6
+pins plus the slice's own. We give each partition 2% and the top 1%, which at
+the typical corner's 0.7 V is 14 mV and 7 mV.
+
+The IR analysis must hold at least 3 mW in each ``fakeram_256x128`` and
+0.4 mW in each ``fakeram7_64x21``. The kit's Liberty gives both macros
+1.345 pJ on each clock edge and 0.129 mW of leakage. A bank macro clocked in
+every cycle therefore draws 2 x 1.345 pJ x 1.06 GHz + 0.13 mW, about 3.0 mW,
+or 24 mW a slice, and needs nothing added. A metric macro runs only during a
+pass, so over the workload it can draw less than 0.4 mW. Our own check reads each
+macro's power from the sign-off power report, and where the workload gives
+less than these figures the project's sign-off configuration adds the
+difference. The SRAM Liberty is a typical view only, so every figure that
+rests on it (macro timing at the slow and fast corners, macro power) is an
+estimate.
