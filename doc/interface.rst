@@ -1,6 +1,148 @@
 Quemado-AHM interfaces
 ======================
 
+The monitor is seen from outside at the ports of ``ahm_top`` and over the
+configuration ring. The slices and the statistics partition are hardened on
+their own, so their ports are listed here as well. Every port is named as in
+the RTL, and the behaviour behind the ports is defined in the specification.
+
+Top ports
+---------
+
+The budget is the external delay in ``func``, taken from the clock edge at
+the port. An input with a budget of 380 ps leaves 943 - 380 - 28 = 535 ps,
+after the setup uncertainty, to the first register inside. A handshake
+signal that runs against an interface's data has that interface's budget.
+Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF in every
+mode. The sides are those of the top's outline.
+
+=============== === ===== ============ ===== ========== ========================================
+port            dir width clock        side  budget     meaning
+=============== === ===== ============ ===== ========== ========================================
+``clk``         in  1                  west             core clock, 0.943 ns in ``func``, 10 ns
+                                                        in ``shift``
+``rst_n``       in  1     async        west             core reset, active low
+``ring_clk``    in  1                  north            ring clock, 10 ns, asynchronous to
+                                                        ``clk``
+``ring_rst_n``  in  1     async        north            ring reset, active low
+``lane_tdata``  in  256   ``clk``      west  380 ps     lane k in bits 32k+31:32k, I in 11:0, Q
+                                                        in 27:16
+``lane_tuser``  in  65    ``clk``      west  380 ps     lane k in bits 8k+7:8k: antenna 5:0,
+                                                        null 6, clip 7, and bit 64 ends the slot
+``lane_tlast``  in  1     ``clk``      west  380 ps     ends the OFDM symbol
+``lane_tvalid`` in  1     ``clk``      west  380 ps     beat offered
+``lane_tready`` out 1     ``clk``      west  380 ps     beat accepted, low in reset and until
+                                                        the core is ready
+``ref_tdata``   in  32    ``clk``      west  470 ps     beamformed reference, I in 15:0, Q in
+                                                        31:16, qualified by the lane handshake
+``res_tdata``   out 64    ``clk``      east  425 ps     result word of one antenna
+``res_tvalid``  out 1     ``clk``      east  425 ps     result word offered, low in reset
+``res_tlast``   out 1     ``clk``      east  425 ps     last word of a pass (antenna 63)
+``res_tready``  in  1     ``clk``      east  425 ps     result word taken
+``alarm``       out 64    ``clk``      east  500 ps     one bit per antenna, changes once per
+                                                        pass
+``ring_in``     in  8     ``ring_clk`` north 4 ns       ring bytes in
+``ring_out``    out 8     ``ring_clk`` north 4 ns       ring bytes out, from a register
+``scan_en``     in  1                  any   shift only 1 in ``shift``, 0 in ``func``
+``scan_in``     in  8                  any   shift only scan chain inputs
+``scan_out``    out 8                  any   shift only scan chain outputs
+=============== === ===== ============ ===== ========== ========================================
+
+Both resets are asserted asynchronously and released through a synchronizer.
+``lane_tready`` and ``res_tvalid`` are low from the cycle in which ``rst_n``
+falls. In ``shift`` every clock runs at 100 MHz and the scan ports carry the
+eight top-level chains.
+
+Slice ports
+-----------
+
+Each of ``u_slice0`` to ``u_slice3`` sees two slice lanes. Slice lane 0
+carries the sample of the lower-numbered top lane of the two that the
+crossbar gives the slice. Every lane input comes from a transport register of
+the top beside the slice and goes straight into the slice's input registers. The sides are those of the slice's outline.
+
+===================== === ===== ======= ===== ==========================================
+port                  dir width clock   side  meaning
+===================== === ===== ======= ===== ==========================================
+``clk``               in  1             any   core clock
+``rst_n``             in  1     ``clk`` north synchronous core reset from the top's
+                                              reset pipeline, active low
+``lane_beat``         in  1     ``clk`` north a beat passes, so the markers below are
+                                              valid
+``lane_valid``        in  2     ``clk`` north slice lane carries a sample
+``lane_i``            in  24    ``clk`` north I of the two slice lanes, 12 bits each
+``lane_q``            in  24    ``clk`` north Q of the two slice lanes, 12 bits each
+``lane_antenna``      in  8     ``clk`` north local antenna (antenna bits 3:0) of each
+                                              slice lane
+``lane_null``         in  2     ``clk`` north null flag of each slice lane
+``lane_clip``         in  2     ``clk`` north clip flag of each slice lane
+``lane_ref``          in  32    ``clk`` north the beat's reference, laid out as
+                                              ``ref_tdata``
+``lane_symbol_end``   in  1     ``clk`` north the beat carried ``lane_tlast``
+``lane_slot_end``     in  1     ``clk`` north the beat carried ``lane_tuser[64]``
+``lane_epoch``        in  2     ``clk`` north the beat's epoch, bit 0 is the page
+``cfg_subband_width`` in  8     ``clk`` north ``SUBBAND_WIDTH``, taken on the slot-end beat
+``stat_drop_count``   out 8     ``clk`` north ``DROP_COUNT``
+``stat_hazard_count`` out 8     ``clk`` north ``HAZARD_COUNT``
+``stat_clip_count``   out 8     ``clk`` north ``CLIP_COUNT``, zero in the base revision
+``stat_ready``        out 1     ``clk`` north bank clear done (``READY``)
+``rb_req``            in  1     ``clk`` south start a readback
+``rb_req_epoch``      in  2     ``clk`` south epoch of the slot to read back
+``rb_valid``          out 1     ``clk`` south readback beat valid
+``rb_data``           out 64    ``clk`` south a quarter record, bits 63:0 first
+``rb_last``           out 1     ``clk`` south final beat of the readback
+``rb_epoch``          out 2     ``clk`` south epoch of the readback, on every beat
+``scan_en``           in  1             any   scan enable
+``scan_in``           in  8             any   scan chain inputs
+``scan_out``          out 8             any   scan chain outputs
+===================== === ===== ======= ===== ==========================================
+
+Statistics partition ports
+--------------------------
+
+``u_stats`` takes the four readback buses, ``rb0_*`` to ``rb3_*`` from
+``u_slice0`` to ``u_slice3``, on its west edge and drives ``res_*`` and
+``alarm`` on its east edge. The sides are those of the partition's outline.
+``MEDIAN_COMPARATORS`` sets the number of compare units (8 to 32, default
+16). It changes the pass length but no result.
+
+====================== === ======= ======= ===== ========================================
+port                   dir width   clock   side  meaning
+====================== === ======= ======= ===== ========================================
+``clk``                in  1               any   core clock
+``rst_n``              in  1       ``clk`` north synchronous core reset from the top's
+                                                 reset pipeline, active low
+``cfg_swap``           in  1       ``clk`` north a slot ended
+``cfg_swap_epoch``     in  2       ``clk`` north epoch of the finished slot, valid with
+                                                 ``cfg_swap``
+``cfg_outlier_mult``   in  8       ``clk`` north ``OUTLIER_MULT`` of the finished slot, valid
+                                                 with ``cfg_swap``
+``cfg_outlier_floor``  in  8       ``clk`` north ``OUTLIER_FLOOR`` of the finished slot,
+                                                 valid with ``cfg_swap``
+``cfg_metric_mask``    in  5       ``clk`` north ``METRIC_MASK`` of the finished slot, valid
+                                                 with ``cfg_swap``
+``rb_req``             out 1       ``clk`` west  start a readback in every slice
+``rb_req_epoch``       out 2       ``clk`` west  epoch of the slot to read back
+``rbN_valid``          in  1 each  ``clk`` west  readback beat valid from slice N (N = 0
+                                                 to 3)
+``rbN_data``           in  64 each ``clk`` west  readback data from slice N
+``rbN_last``           in  1 each  ``clk`` west  final readback beat from slice N
+``rbN_epoch``          in  2 each  ``clk`` west  epoch of each readback beat from slice N
+``res_tdata``          out 64      ``clk`` east  result word
+``res_tvalid``         out 1       ``clk`` east  result word offered
+``res_tlast``          out 1       ``clk`` east  last word of a pass
+``res_tready``         in  1       ``clk`` east  result word taken
+``alarm``              out 64      ``clk`` east  alarm vector, as at the top
+``stat_pass_count``    out 8       ``clk`` north ``PASS_COUNT``
+``stat_overrun_count`` out 8       ``clk`` north ``OVERRUN_COUNT``
+``stat_pass_cycles``   out 16      ``clk`` north ``PASS_CYCLES``
+``stat_busy``          out 1       ``clk`` north a statistics pass is running
+                                                 (``CORE_STATUS`` bit 1)
+``scan_en``            in  1               any   scan enable
+``scan_in``            in  8               any   scan chain inputs
+``scan_out``           out 8               any   scan chain outputs
+====================== === ======= ======= ===== ========================================
+
 Configuration ring
 ------------------
 
@@ -60,3 +202,100 @@ node  reg  name                access reset   contents
 5     2    ``PASS_CYCLES_LO``  R      0       length of the last pass, bits 7:0
 5     3    ``PASS_CYCLES_HI``  R      0       bits 15:8
 ===== ==== =================== ====== ======= ===============================================
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. Where the order is free, any outcome listed may occur and a test
+must accept each of them. The rows marked open are not fixed by the
+specification yet, and a test must not rely on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Requests
+     - Outcome
+     - Counted in
+   * - Two samples of one slice for one bank in one beat
+     - The sample on slice lane 0 is accumulated. The one on slice lane 1 is
+       dropped.
+     - ``DROP_COUNT``
+   * - Three or more samples for one slice in one beat
+     - The first two in lane order go to the slice. The rest are dropped by
+       the lane crossbar.
+     - ``TOP_DROP_COUNT``
+   * - A beat that needs the bank slot of a held beat
+     - The held beat keeps its slot. Both samples of the newer beat are
+       dropped.
+     - ``DROP_COUNT``
+   * - A row read again before its write has landed (a read two cycles after
+       the first, possible only in a stream that breaks the accepted order)
+     - The second read sees the record without the first update. The record
+       ends as the stored value plus the second update, so the first update
+       is lost. From four cycles on, the first write has landed and both
+       updates count.
+     - ``HAZARD_COUNT``
+   * - Readback and updates on one bank
+     - Updates take every read slot they need and are never delayed. The
+       readback reads in the read slots left free and writes the record back
+       as zero in the paired write slot. The two use different pages, so they
+       never share a row. At full rate the readback waits.
+     -
+   * - Readback of epoch ``e`` and beats of epoch ``e`` still in the slice
+     - The readback starts only when no beat of epoch ``e`` is left in the
+       slice's pipeline.
+     -
+   * - Readback of epoch ``e`` and a beat of epoch ``e+2``
+     - The beat writes its page as usual. The readback stops, mid-record if
+       need be, and the slice sends nothing more for ``e``.
+     -
+   * - A swap while a pass is in readback, reduction or the median engine
+     - That pass is aborted and gives no results. The pass of the finished
+       slot starts. Readback beats of the aborted pass are discarded by their
+       ``rb_epoch``.
+     - ``OVERRUN_COUNT``
+   * - ``res_tready`` held low across the next swap
+     - The stream of the running pass waits and completes when ``res_tready``
+       returns, and ``alarm`` changes only after its last word is taken. The
+       new pass waits and starts when the stream ends. A further swap while
+       it waits drops it and the newest pass waits in its place. A dropped
+       pass counts as not completed for its page in the epoch alias guard.
+       ``PASS_CYCLES`` of a pass counts from its own swap.
+     - ``OVERRUN_COUNT``
+   * - A commit copied by the core before the cycle of a swap
+     - The swap applies it. The slot that starts at that swap is measured
+       under it, and the pass of the finished slot keeps the configuration
+       of its own slot.
+     -
+   * - A commit copied in the same cycle as a swap
+     - Open.
+     -
+   * - A write to ``COMMIT`` or to registers 1 to 4 of node 0 while
+       ``COMMIT`` bit 0 reads 1
+     - Open.
+     -
+   * - A ring read and a status copy into the ring registers
+     - The order is free. A read returns the byte of one copy, either the
+       one before or the one after. ``PASS_CYCLES_LO`` and ``PASS_CYCLES_HI``
+       are read in two frames, so the two bytes can come from different
+       copies. Whether they can is open.
+     -
+   * - The refresh request after a core reset and a commit already in
+       progress
+     - Open.
+     -
+   * - A ring reset during a commit handshake
+     - Open.
+     -
+   * - ``rst_n`` falling in a cycle with ``lane_tvalid`` or ``res_tvalid``
+       high
+     - No transfer completes in that cycle, nor later until the core is
+       ready again. A beat offered then is not taken and stays offered under
+       the AXI4-Stream rules.
+     -
+
+An example of the commit row: ``OUTLIER_MULT`` is written to 8 and
+``COMMIT`` is written during slot 4, and the core copies it in slot 4. Slot
+4's pass is judged with the old multiple, and slot 5's pass with 8.
