@@ -35,12 +35,12 @@ SPEF, slow and fast         yes         yes           yes           not built ye
 SDC, ``func`` and ``shift`` yes         yes           yes           not built yet
 =========================== =========== ============= ============= =============
 
-The slow corner is SS at 0.63 V and 100 C and the fast corner is FF at
-0.77 V. Each Liberty view will be written from a session with one corner loaded and from an
-SDC without a driving cell on the clock port, so that its arcs do not carry
-the slow corner's figures or the clock driver's delay. The LEF is the same in
-both revisions. The GDS, netlist, SPEF and Liberty differ, and the ECO's
-added and moved cells are listed with its sign-off.
+The slow corner is SS at 0.63 V and 100 C and the fast corner is FF at 0.77
+V. Each Liberty view will be written from a session with one corner loaded
+and from an SDC without a driving cell on the clock port, so that its arcs do
+not carry the slow corner's figures or the clock driver's delay. The LEF is
+the same in both revisions. The GDS, netlist, SPEF and Liberty differ, and
+the ECO's added and moved cells are listed with its sign-off.
 
 The SRAM macros (``fakeram_256x128`` and ``fakeram7_64x21``) come from the
 ASAP7 kit and are not part of the hand-off. Their Liberty is a typical view
