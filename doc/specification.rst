@@ -585,7 +585,7 @@ bank columns. In each column the two macros of a bank face each other across
 a logic channel about 16 um wide. The left macro is mirrored (MY), so both
 pin edges face the channel, which holds the bank's read, add and write
 registers. A column is 2 x 16.72 + 16 = 49.4 um wide and the four take
-198 um of the 205 um width. The 7 um left over are shared by the two edges
+198 um of the 205 um width. The 7 um left over are split between the two edges
 and the three gaps between columns, where only the pinless backs of macros
 meet. The 52 um above and below the macros hold the lane arithmetic, the
 subband counters and the update crossbar (north) and the readback registers
