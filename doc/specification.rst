@@ -94,7 +94,9 @@ in lane order to slice lane 0, the second to slice lane 1. The slice receives
 the local antenna ``antenna[3:0]``. A transport register beside each slice
 (cycle 2) drives the slice inputs. Every slice receives every beat's markers
 (``lane_beat``, ``lane_symbol_end``, ``lane_slot_end``, ``lane_epoch``) even
-when it has no sample in the beat.
+when it has no sample in the beat. Slice lane ``k`` takes bits ``12k+11:12k``
+of ``lane_i`` and ``lane_q``, bits ``4k+3:4k`` of ``lane_antenna`` and bit
+``k`` of ``lane_valid``, ``lane_null`` and ``lane_clip``.
 
 Epoch and page
 ~~~~~~~~~~~~~~
@@ -116,7 +118,9 @@ width ``W`` it returns to zero and the subband number increments, saturating at
 ``lane_symbol_end`` or ``lane_slot_end`` clears every count and subband number
 after its own samples. The slice takes ``cfg_subband_width`` into its working
 register on the beat that carries ``lane_slot_end``, so the new width applies
-from the first beat of the next slot.
+from the first beat of the next slot. It also takes it in every cycle while
+``stat_ready`` is low, so the width committed after a core reset applies from
+the first slot.
 
 Lane arithmetic
 ~~~~~~~~~~~~~~~
@@ -128,10 +132,10 @@ slice forms (``>>>`` is an arithmetic shift, rounding toward minus infinity):
 term        value                                   width
 =========== ======================================= ========
 ``p``       ``I*I + Q*Q``                           24 unsigned
-``c2r``     ``(I*I - Q*Q) >>> 6``                   17 signed
-``c2i``     ``(I*Q) >>> 6``                         17 signed
-``xr``      ``(I*rI + Q*rQ) >>> 10``                18 signed
-``xi``      ``(Q*rI - I*rQ) >>> 10``                18 signed
+``c2r``     ``(I*I - Q*Q) >>> 6``                   18 signed
+``c2i``     ``(I*Q) >>> 6``                         18 signed
+``xr``      ``(I*rI + Q*rQ) >>> 10``                19 signed
+``xi``      ``(Q*rI - I*rQ) >>> 10``                19 signed
 =========== ======================================= ========
 
 A null sample updates only ``N0`` and ``P0``. Any other sample updates every
@@ -257,9 +261,13 @@ After core reset each bank writes zero (epoch 0) to all 256 rows, then raises
 Readback
 ~~~~~~~~
 
-The statistics partition starts a pass with ``rb_req`` and the epoch ``e`` of
-the finished slot on ``rb_req_epoch``. A slice serves it once its current
-input epoch is ``e+1`` and no beat of epoch ``e`` is left in its pipeline. It
+The statistics partition starts a pass with ``rb_req`` high for exactly one
+cycle and the epoch ``e`` of the finished slot on ``rb_req_epoch`` in that
+cycle. A slice keeps the request until it has sent ``rb_last`` or stopped, and
+serves it once its current input epoch is ``e+1`` and no beat of epoch ``e``
+is left in its pipeline. A slice's input epoch becomes ``e+1`` in the cycle
+after the slot-end beat of epoch ``e`` enters its input registers, whether or
+not another beat follows. It
 reads page ``e[0]`` in the bank read slots that updates leave free and writes
 each record back as zero in the paired write slot, so a page is clean when it
 becomes active again. A record whose ``EPOCH`` differs from ``e`` reads as
@@ -312,12 +320,22 @@ Epoch alias guard
 
 The record epoch is two bits, so a record of slot ``k-4`` looks current to slot
 ``k`` unless page ``k[0]`` was read back completely in between. The partition
-keeps, per page, the number of consecutive passes of that page whose readback
-did not complete, saturating at 2. A pass that was aborted, dropped while it
-waited, or never started counts as not completed. At each swap, the page that
-becomes active is judged: if its count is 2, the slot now starting is marked
-unclean. The pass of an unclean slot reads its page back (which cleans it),
-gives no result and counts as an overrun.
+keeps, per page, the number of consecutive slots on that page whose readback
+did not complete, saturating at 2. Both counts are 0 after reset. When the
+readback of a pass completes (every slice has sent ``rb_last``), its page's
+count returns to 0. At each swap, the page that becomes active is updated
+first: if the readback of the slot that last used it has not completed by
+then (the pass was aborted, dropped while it waited, is still waiting, or
+never started), its count increments. The page is then judged on the updated
+count: if it is 2, the slot now starting is marked unclean. The pass of an
+unclean slot reads its page back (which cleans it), gives no result and
+counts as an overrun.
+
+For example, with ``res_tready`` held low from slot 1 on, slot 0's readback
+completes but its results cannot leave, so the passes of slots 1, 2 and 3
+wait and are dropped in turn. Page 1's count reaches 1 at the swap that ends
+slot 2 and 2 at the swap that ends slot 4, so slot 5 is unclean and cannot
+add to slot 1's stale rows.
 
 Reduction
 ~~~~~~~~~
@@ -393,7 +411,8 @@ bits       contents
 63:62      epoch of the slot
 ========== ================================================
 
-``alarm[a]`` is ``|(F & METRIC_MASK)`` of antenna ``a``. The alarm vector
+``alarm[a]`` is ``|(F & METRIC_MASK)`` of antenna ``a``, and 0 after core
+reset. The alarm vector
 changes once per pass, in the cycle after the word with ``res_tlast`` is
 transferred.
 
@@ -458,12 +477,23 @@ and raises a request, the core copies it into its committed registers and
 acknowledges, and both return to zero. The core applies the committed
 configuration at the next swap, so a slot is measured under one
 configuration; the finished slot's configuration goes with ``cfg_swap`` to
-the statistics pass.
+the statistics pass. The swap takes the committed registers as they were
+before that cycle's copy, so a commit copied in the cycle of a swap is applied
+at the following swap. A write to registers 1 to 5 of node 0 while
+``COMMIT`` bit 0 reads 1 changes nothing.
+
+After core reset the first copy the core makes, whatever started it, loads
+both the committed and the working configuration and satisfies the refresh
+request. After a ring reset the ring domain raises the request for the
+default commit only once it has seen the core's acknowledge low. While the
+ring domain is in reset, ``ring_out`` is 0 and ``ring_in`` is ignored. The
+first byte sampled after the reset ends may be a header.
 
 Status returns to the ring domain by a similar handshake that runs all the
 time: the core snapshots every status counter, the ring domain copies the
 snapshot, and the ring registers are never more than 64 ``ring_clk`` cycles
-old.
+old. A read of ``PASS_CYCLES_LO`` latches the high byte of the same copy,
+which the next read of ``PASS_CYCLES_HI`` returns.
 
 Reset alone
 ~~~~~~~~~~~
@@ -489,7 +519,8 @@ The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1, every
 clock runs at 100 MHz, and clock gates are open through their test enable.
 Each partition has eight scan chains; the top joins them in floorplan order
 into eight top-level chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains
-never mix clock domains. ASAP7 scan flops have no asynchronous reset, so only
+never mix clock domains, so top chain 7 holds the ``ring_clk`` flops alone,
+and partition chains 6 and 7 both join top chain 6. ASAP7 scan flops have no asynchronous reset, so only
 the reset synchronizers use one.
 
 Clock distribution
