@@ -1,0 +1,147 @@
+# Quemado-AHM implementation flow
+#
+#   make synth|floorplan|place|cts|route|final LEVEL=ahm_slice
+#   make ci-place LEVEL=ahm_slice      flow through placement, its checks and the equivalence proof
+#   make signoff                       every level from a clean build, then the sign-off command
+
+LEVEL ?= ahm_slice
+THREADS ?= 8
+LEVELS = ahm_slice ahm_stats ahm_top
+
+BUILD = build/$(LEVEL)
+FLOW = flow/$(LEVEL)
+FLOW_LIB = flow/lib
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export LEVEL THREADS BUILD FLOW FLOW_LIB
+export QT_QPA_PLATFORM = offscreen
+
+include tools/tools.mk
+
+# Kit views
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VTS = LVT RVT SLVT
+cell_libs = $(foreach vt,$(VTS), \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export LIBS_SS = $(call cell_libs,SS)
+export LIBS_FF = $(call cell_libs,FF)
+export LIBS_TT = $(call cell_libs,TT)
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Level settings: RTL from the design description, the rest from the level's config.mk
+DESIGN_JSON = designs/$(LEVEL).json
+json_list = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(DESIGN_JSON) $(1) 2>/dev/null)
+RTL_FILES = $(call json_list,files)
+BLACKBOXES =
+KIT_MACROS =
+PARTITIONS =
+SDC_FUNC = constraints/$(LEVEL).func.sdc
+-include $(FLOW)/config.mk
+
+# A kit macro has one typical view, used at every corner; a partition has its own
+# views from its placed database.
+MACRO_LEFS = $(foreach m,$(KIT_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
+	$(foreach p,$(PARTITIONS),build/$(p)/abstract/$(p).lef)
+macro_libs = $(foreach m,$(KIT_MACROS),$(LIB_DIR)/$(m).lib) \
+	$(foreach p,$(PARTITIONS),build/$(p)/abstract/$(p)_$(1).lib)
+export MACRO_LEFS
+export MACRO_LIBS_SS = $(call macro_libs,ss)
+export MACRO_LIBS_FF = $(call macro_libs,ff)
+export MACRO_LIBS_TT = $(call macro_libs,tt)
+export SDC_FUNC RTL_FILES BLACKBOXES
+
+# Synthesis settings
+# The thin xp cells are kept out as in the kit's own flow, and the flops without
+# a scan twin because every functional flop is swapped after the floorplan.
+export SYNTH_LIBS = $(LIBS_SS)
+export MACRO_LIBS = $(MACRO_LIBS_SS)
+export SYNTH_SDC = $(SDC_FUNC)
+export SYNTH_OUT = $(BUILD)/synth
+export DONT_USE = DFFHQx4_* DFFLQ* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+export SLVT_PRICE ?= 0.04
+
+# Content of the inputs decides whether a stage runs again, never their dates.
+# $(call stage,NAME,INPUTS,COMMAND) runs COMMAND when the sum of INPUTS and of the
+# settings differs from the one kept in $(BUILD)/NAME.stamp.
+STAGE_SETTINGS = $(TOOL_VERSIONS) $(DONT_USE) $(SLVT_PRICE) $(BLACKBOXES) $(KIT_MACROS) $(PARTITIONS)
+define stage
+	@mkdir -p $(BUILD)/logs
+	@sum=$$( { echo '$(strip $(STAGE_SETTINGS))'; cat $(2); } | sha256sum | cut -d' ' -f1 ) || exit 1; \
+	if [ -f $(BUILD)/$(1).stamp ] && [ "$$(cat $(BUILD)/$(1).stamp)" = "$$sum" ]; then \
+		echo "$(LEVEL) $(1): inputs unchanged"; \
+	else \
+		rm -f $(BUILD)/$(1).stamp; \
+		echo "$(LEVEL) $(1): running, log in $(BUILD)/logs/$(1).log"; \
+		( $(3) ) > $(BUILD)/logs/$(1).log 2>&1 || { tail -25 $(BUILD)/logs/$(1).log; echo "$(LEVEL) $(1): FAILED"; exit 1; }; \
+		echo "$$sum" > $(BUILD)/$(1).stamp; \
+	fi
+endef
+
+LIB_COMMON = $(FLOW_LIB)/common.tcl $(FLOW_LIB)/report.tcl $(FLOW)/setup.tcl
+
+.PHONY: synth floorplan place cts route final abstract image reference \
+	ci-place check-place check-floorplan equivalence early signoff clean-level
+
+synth:
+	@test -n "$(RTL_FILES)" || { echo "no RTL files for $(LEVEL) (is $(DESIGN_JSON) there?)"; exit 1; }
+	$(call stage,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(SYNTH))
+
+floorplan: synth
+	$(call stage,floorplan,$(BUILD)/synth/synth.v $(SDC_FUNC) $(LIB_COMMON) $(FLOW_LIB)/floorplan.tcl \
+		$(FLOW_LIB)/macros.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/pdn.tcl $(FLOW_LIB)/scan.tcl \
+		$(FLOW)/floorplan.tcl $(MACRO_LEFS),$(PNR) $(FLOW_LIB)/floorplan.tcl)
+
+place: floorplan
+	$(call stage,place,$(BUILD)/floorplan.odb $(LIB_COMMON) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan.tcl \
+		$(FLOW_LIB)/pins.tcl,$(PNR) $(FLOW_LIB)/place.tcl)
+
+cts: place
+	$(call stage,cts,$(BUILD)/place.odb $(LIB_COMMON) $(FLOW_LIB)/cts.tcl $(FLOW)/clock.tcl,$(PNR) $(FLOW_LIB)/cts.tcl)
+
+route: cts
+	$(call stage,route,$(BUILD)/cts.odb $(LIB_COMMON) $(FLOW_LIB)/route.tcl,$(PNR) $(FLOW_LIB)/route.tcl)
+
+final: route
+	$(call stage,final,$(BUILD)/route.odb $(LIB_COMMON) $(FLOW_LIB)/final.tcl,$(PNR) $(FLOW_LIB)/final.tcl)
+
+# Partition views for the top, from the latest database of the level
+ABSTRACT_FROM ?= place
+abstract: $(ABSTRACT_FROM)
+	$(call stage,abstract,$(BUILD)/$(ABSTRACT_FROM).odb $(SDC_FUNC) $(LIB_COMMON) $(FLOW_LIB)/abstract.tcl, \
+		for corner in ss ff tt; do CORNER=$$corner STAGE=$(ABSTRACT_FROM) $(PNR) $(FLOW_LIB)/abstract.tcl || exit 1; done)
+
+# Picture of the latest placed database
+image: place
+	openroad -no_splash -exit -threads $(THREADS) scripts/image.tcl > $(BUILD)/logs/image.log 2>&1
+
+# Continuous integration: placement, its checks, the floorplan targets and the proof
+ci-place: place check-place check-floorplan equivalence
+
+check-place: place
+	STAGE=place $(PNR) $(FLOW_LIB)/check_place.tcl > $(BUILD)/logs/check_place.log 2>&1 || { tail -30 $(BUILD)/logs/check_place.log; exit 1; }
+	@tail -3 $(BUILD)/logs/check_place.log
+
+check-floorplan: place
+	openroad -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 || { cat $(BUILD)/logs/check_floorplan.log; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(BUILD)/logs/check_floorplan.log
+
+equivalence: place
+	tools/equivalence.sh place
+
+# Early sign-off on the placed DEF, or on the netlist of a level that is not placed
+early:
+	@if [ -f $(BUILD)/place.def ]; then input=$(BUILD)/place.def; else input=$(BUILD)/synth/synth.v; fi; \
+	signoff run signoff/$(LEVEL).toml --early $$input
+
+signoff:
+	@for level in $(LEVELS); do $(MAKE) final abstract LEVEL=$$level ABSTRACT_FROM=final || exit 1; done
+	@for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done
+
+clean-level:
+	rm -rf $(BUILD)

@@ -1,0 +1,2 @@
+# Slice partition: eight bank SRAMs, no partitions inside
+KIT_MACROS = fakeram_256x128

@@ -1,0 +1,65 @@
+# Reading the kit, the design and its constraints
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set flow_dir $::env(FLOW)
+set platform $::env(PLATFORM_DIR)
+
+source $::env(FLOW_LIB)/report.tcl
+source $flow_dir/setup.tcl
+
+# Corners
+# The slow corner times setup and the fast one hold. The kit's SRAMs have a
+# typical view only, which stands in at both, so their figures are estimates.
+proc read_corners {} {
+    define_corners ss ff
+    foreach corner {ss ff} {
+        set name [string toupper $corner]
+        foreach lib [concat $::env(LIBS_$name) $::env(MACRO_LIBS_$name)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc read_views {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    read_corners
+}
+
+proc read_constraints {} {
+    global platform
+    read_sdc $::env(SDC_FUNC)
+    source $platform/setRC.tcl
+    set_dont_use $::env(DONT_USE)
+}
+
+# A fresh netlist from synthesis, or the database of an earlier stage
+proc load_netlist {netlist} {
+    read_views
+    read_verilog $netlist
+    link_design $::level
+    read_constraints
+}
+
+proc load_stage {stage} {
+    read_views
+    read_db $::build/$stage.odb
+    read_constraints
+}
+
+# The database is for the next stage, the DEF for the open tools and the
+# sign-off command, which cannot read this database.
+proc save_stage {stage} {
+    write_db $::build/$stage.odb
+    write_def $::build/$stage.def
+    write_verilog $::build/$stage.v
+}
+
+proc routing_layers {} {
+    global min_routing_layer top_routing_layer min_clock_layer
+    set_routing_layers -signal $min_routing_layer-$top_routing_layer \
+        -clock $min_clock_layer-$top_routing_layer
+}

@@ -1,0 +1,42 @@
+# Power grid: M1 and M2 rails, the level's straps, supply pins on the top strap layer
+
+proc build_power_grid {} {
+    global power_straps supply_pin_layer macro_grid_layers
+
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+    set_voltage_domain -name CORE -power VDD -ground VSS
+
+    # Core grid
+    define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+    add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+    add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+    add_pdn_connect -grid core -layers {M1 M2}
+    set lower M2
+    foreach strap $power_straps {
+        lassign $strap layer width pitch offset
+        add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset \
+            -extend_to_boundary
+        add_pdn_connect -grid core -layers [list $lower $layer]
+        set lower $layer
+    }
+
+    # Macro grids join each macro's own supply pins to the straps above them
+    if {[llength [instances_of_blocks]]} {
+        define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0 0 0 0}
+        add_pdn_connect -grid macros -layers $macro_grid_layers
+    }
+
+    pdngen
+}
+
+proc instances_of_blocks {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
