@@ -1,0 +1,77 @@
+# ahm_top, functional mode (ps, fF)
+
+# clk
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ring_clk
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# OCV derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Scan enable is held low in functional operation; shift paths are timed in
+# the shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# lanes and reference, west edge
+set lanes [get_ports {lane_tdata* lane_tuser* lane_tlast lane_tvalid}]
+set_input_delay {*}$core -max 380 $lanes
+set_input_delay {*}$core -min 0 $lanes
+set_output_delay {*}$core -max 380 [get_ports lane_tready]
+set_output_delay {*}$core -min 0 [get_ports lane_tready]
+set_input_delay {*}$core -max 470 [get_ports ref_tdata*]
+set_input_delay {*}$core -min 0 [get_ports ref_tdata*]
+
+# results and alarms, east edge
+set results [get_ports {res_tdata* res_tvalid res_tlast}]
+set_output_delay {*}$core -max 425 $results
+set_output_delay {*}$core -min 0 $results
+set_input_delay {*}$core -max 425 [get_ports res_tready]
+set_input_delay {*}$core -min 0 [get_ports res_tready]
+set_output_delay {*}$core -max 500 [get_ports alarm*]
+set_output_delay {*}$core -min 0 [get_ports alarm*]
+
+# configuration ring, north edge
+set_input_delay {*}$ring -max 4000 [get_ports ring_in*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in*]
+set_output_delay {*}$ring -max 4000 [get_ports ring_out*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out*]
+
+# The tester reads scan_out only while shifting, which the shift mode times.
+set_false_path -to [get_ports scan_out*]
+
+# rst_n asserts asynchronously. It reaches the clears of the reset
+# synchronizers and gates lane_tready and res_tvalid at the ports, so it is
+# bounded to one clk period and has no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# ring_rst_n reaches only the clears of the ring's reset synchronizers,
+# bounded to one ring_clk period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# Configuration and status cross between the clocks through two-stage
+# synchronizers, with the data held still while the request is high. The
+# bound of one clk period lets the data settle before the synchronized
+# request can be seen on either side, and the hold check is meaningless.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,0 +1,102 @@
+{
+  "top": "ahm_top",
+  "files": [
+    "rtl/ahm_clock_gate.v",
+    "rtl/ahm_sram_256x128.v",
+    "rtl/ahm_sram_64x21.v",
+    "rtl/ahm_bank.v",
+    "rtl/ahm_slice_input.v",
+    "rtl/ahm_slice_lane.v",
+    "rtl/ahm_slice_crossbar.v",
+    "rtl/ahm_slice_readback.v",
+    "rtl/ahm_slice_status.v",
+    "rtl/ahm_slice.v",
+    "rtl/ahm_stats_compare.v",
+    "rtl/ahm_stats_lane.v",
+    "rtl/ahm_stats_log.v",
+    "rtl/ahm_stats_magnitude.v",
+    "rtl/ahm_stats_median.v",
+    "rtl/ahm_stats_memory.v",
+    "rtl/ahm_stats_metric.v",
+    "rtl/ahm_stats_pass.v",
+    "rtl/ahm_stats_stream.v",
+    "rtl/ahm_stats.v",
+    "rtl/ahm_sync.v",
+    "rtl/ahm_reset_sync.v",
+    "rtl/ahm_top_pipe.v",
+    "rtl/ahm_top_reset.v",
+    "rtl/ahm_top_lane_port.v",
+    "rtl/ahm_top_crossbar.v",
+    "rtl/ahm_top_config.v",
+    "rtl/ahm_top_result.v",
+    "rtl/ahm_cdc_commit_core.v",
+    "rtl/ahm_cdc_commit_ring.v",
+    "rtl/ahm_cdc_status_core.v",
+    "rtl/ahm_cdc_status_ring.v",
+    "rtl/ahm_ring_node.v",
+    "rtl/ahm_ring.v",
+    "rtl/ahm_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ahm_tb",
+    "files": [
+      "model/ahm_model.sv",
+      "tb/ahm_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=ring",
+      "+test=backpressure",
+      "+test=clip",
+      "+test=violations"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ahm_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x21",
+    "ahm_slice",
+    "ahm_stats"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ahm_top/setup.tcl",
+    "sdc": [
+      "constraints/ahm_top.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

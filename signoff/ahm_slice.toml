@@ -1,0 +1,28 @@
+# Sign-off of the slice partition
+include = "signoff/ahm_slice.limits.toml"
+design = "designs/ahm_slice.json"
+
+[files]
+synth = "build/ahm_slice/synth/synth.v"
+def = "build/ahm_slice/final.def"
+gds = "build/ahm_slice/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ahm_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ahm_slice.shift.sdc"]
+
+# bank macros
+[[macro]]
+name = "fakeram_256x128"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops after the floorplan and the eight chains are stitched after the first placement; the RTL ties scan_out low"

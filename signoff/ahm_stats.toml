@@ -1,0 +1,28 @@
+# Sign-off of the statistics partition
+include = "signoff/ahm_stats.limits.toml"
+design = "designs/ahm_stats.json"
+
+[files]
+synth = "build/ahm_stats/synth/synth.v"
+def = "build/ahm_stats/final.def"
+gds = "build/ahm_stats/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ahm_stats.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ahm_stats.shift.sdc"]
+
+# metric macros
+[[macro]]
+name = "fakeram7_64x21"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops after the floorplan and the eight chains are stitched after the first placement; the RTL ties scan_out low"

@@ -1,0 +1,68 @@
+# Sign-off of the top level
+include = "signoff/ahm_top.limits.toml"
+design = "designs/ahm_top.json"
+
+[files]
+synth = "build/ahm_top/synth/synth.v"
+def = "build/ahm_top/final.def"
+gds = "build/ahm_top/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ahm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ahm_top.shift.sdc"]
+
+# kit memories inside the partitions
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_64x21"
+
+# hardened partitions
+[[macro]]
+name = "ahm_slice"
+lef = "build/ahm_slice/abstract/ahm_slice.lef"
+gds = "build/ahm_slice/final.gds"
+lib = { slow = "build/ahm_slice/abstract/ahm_slice_ss.lib", typical = "build/ahm_slice/abstract/ahm_slice_tt.lib", fast = "build/ahm_slice/abstract/ahm_slice_ff.lib" }
+
+[[macro]]
+name = "ahm_stats"
+lef = "build/ahm_stats/abstract/ahm_stats.lef"
+gds = "build/ahm_stats/final.gds"
+lib = { slow = "build/ahm_stats/abstract/ahm_stats_ss.lib", typical = "build/ahm_stats/abstract/ahm_stats_tt.lib", fast = "build/ahm_stats/abstract/ahm_stats_ff.lib" }
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops and joined to the partitions' chains in layout; the RTL ties scan_out low"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously into the reset synchronizers of its domain and is released two clocks later"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizers are no scan flops, so shifting leaves their reset paths as in functional operation"
+
+# configuration and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_commit.request*", "u_commit.acknowledge*", "u_commit.refresh*", "u_top_status.request*", "g_slice*.u_status.request*", "u_stats_status.request*", "u_ring.u_top_status.acknowledge*", "u_ring.g_slice_status*.u_slice_status.acknowledge*", "u_ring.u_stats_status.acknowledge*"]
+reason = "request, acknowledge and refresh are levels of four-phase handshakes, each taken through a two-stage ahm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_commit.transfer*", "u_top_status.snapshot*", "g_slice*.u_status.snapshot*", "u_stats_status.snapshot*"]
+reason = "the transfer and snapshot registers stay still while their request is high, and the other side copies them only on the synchronized request"
