@@ -48,4 +48,4 @@ report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
 report_estimate -path_count 4 > $out/synth_estimate.txt
 report_checks -path_count 20 -group_path_count 20 > $out/synth_paths.txt
-write_netlist $out/synth.v
+write_netlist $env(SYNTH_NETLIST)
