@@ -63,6 +63,7 @@ export SYNTH_LIBS = $(LIBS_SS)
 export MACRO_LIBS = $(MACRO_LIBS_SS)
 export SYNTH_SDC = $(SDC_FUNC)
 export SYNTH_OUT = $(BUILD)/synth
+export SYNTH_NETLIST = $(BUILD)/synth.v
 export DONT_USE = DFFHQx4_* DFFLQ* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 export SLVT_PRICE ?= 0.04
 
@@ -93,7 +94,7 @@ synth:
 	$(call stage,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(SYNTH))
 
 floorplan: synth
-	$(call stage,floorplan,$(BUILD)/synth/synth.v $(SDC_FUNC) $(LIB_COMMON) $(FLOW_LIB)/floorplan.tcl \
+	$(call stage,floorplan,$(BUILD)/synth.v $(SDC_FUNC) $(LIB_COMMON) $(FLOW_LIB)/floorplan.tcl \
 		$(FLOW_LIB)/macros.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/pdn.tcl $(FLOW_LIB)/scan.tcl \
 		$(FLOW)/floorplan.tcl $(MACRO_LEFS),$(PNR) $(FLOW_LIB)/floorplan.tcl)
 
@@ -124,19 +125,19 @@ image: place
 ci-place: place check-place check-floorplan equivalence
 
 check-place: place
-	STAGE=place $(PNR) $(FLOW_LIB)/check_place.tcl > $(BUILD)/logs/check_place.log 2>&1 || { tail -30 $(BUILD)/logs/check_place.log; exit 1; }
+	@STAGE=place $(PNR) $(FLOW_LIB)/check_place.tcl > $(BUILD)/logs/check_place.log 2>&1 || { tail -30 $(BUILD)/logs/check_place.log; exit 1; }
 	@tail -3 $(BUILD)/logs/check_place.log
 
 check-floorplan: place
-	openroad -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 || { cat $(BUILD)/logs/check_floorplan.log; exit 1; }
+	@openroad -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 || { cat $(BUILD)/logs/check_floorplan.log; exit 1; }
 	@grep -E "^(PASS|FAIL)" $(BUILD)/logs/check_floorplan.log
 
 equivalence: place
-	tools/equivalence.sh place
+	@tools/equivalence.sh place
 
 # Early sign-off on the placed DEF, or on the netlist of a level that is not placed
 early:
-	@if [ -f $(BUILD)/place.def ]; then input=$(BUILD)/place.def; else input=$(BUILD)/synth/synth.v; fi; \
+	@if [ -f $(BUILD)/place.def ]; then input=$(BUILD)/place.def; else input=$(BUILD)/synth.v; fi; \
 	signoff run signoff/$(LEVEL).toml --early $$input
 
 signoff:

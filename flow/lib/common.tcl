@@ -32,6 +32,13 @@ proc read_views {} {
 proc read_constraints {} {
     global platform
     read_sdc $::env(SDC_FUNC)
+
+    # The functional constraints hold scan_en low. Layout leaves it free, so
+    # that the shift paths through the scan inputs are timed and get their hold
+    # repair, and scan_en gets a buffer tree; sign-off times each mode alone.
+    if {[llength [get_ports -quiet scan_en]]} {
+        unset_case_analysis [get_ports scan_en]
+    }
     source $platform/setRC.tcl
     set_dont_use $::env(DONT_USE)
 }
@@ -53,6 +60,8 @@ proc load_stage {stage} {
 # The database is for the next stage, the DEF for the open tools and the
 # sign-off command, which cannot read this database.
 proc save_stage {stage} {
+    # New cells of the stage (scan flops, buffers) get their supplies here
+    global_connect
     write_db $::build/$stage.odb
     write_def $::build/$stage.def
     write_verilog $::build/$stage.v

@@ -6,7 +6,7 @@ source $::env(FLOW_LIB)/pins.tcl
 source $::env(FLOW_LIB)/pdn.tcl
 source $::env(FLOW_LIB)/scan.tcl
 
-load_netlist $build/synth/synth.v
+load_netlist $build/synth.v
 
 # Outline, macros and pins are the level's own
 source $flow_dir/floorplan.tcl

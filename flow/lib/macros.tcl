@@ -19,6 +19,16 @@ proc instances_of {master_pattern} {
     lmap item [lsort -dictionary -index 0 $found] { lindex $item 1 }
 }
 
+proc instances_of_blocks {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
 # Area in um2 of the standard cells of the netlist, before the floorplan
 proc netlist_cell_area {} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -16,8 +16,7 @@ proc build_power_grid {} {
     set lower M2
     foreach strap $power_straps {
         lassign $strap layer width pitch offset
-        add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset \
-            -extend_to_boundary
+        add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
         add_pdn_connect -grid core -layers [list $lower $layer]
         set lower $layer
     }
@@ -29,14 +28,4 @@ proc build_power_grid {} {
     }
 
     pdngen
-}
-
-proc instances_of_blocks {} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend found $inst
-        }
-    }
-    return $found
 }

@@ -1,0 +1,290 @@
+# Holds a placed level and its flow settings to the floorplan and scan targets
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+source $::env(FLOW)/setup.tcl
+
+# Targets of the requirements
+set targets {
+    ahm_slice {
+        utilization 56.0 top_layer M6 supply_layer M6 chains 8
+        sides {{lane_* north} {cfg_* north} {stat_* north} {rb_* south}}
+    }
+    ahm_stats {
+        utilization 56.0 top_layer M6 supply_layer M6 chains 8
+        sides {{rb* west} {res_* east} {alarm* east}}
+    }
+    ahm_top {
+        utilization 0.0 top_layer M7 supply_layer M7 chains 8
+        sides {{lane_* west} {ref_* west} {res_* east} {alarm* east} {ring_* north}}
+    }
+}
+set target [dict get $targets $level]
+set slvt_share_max 28.0
+set channel_min 10.0
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $build/$stage.def
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+set failed 0
+proc result {name ok message} {
+    if {$ok} {
+        puts "PASS $name: $message"
+    } else {
+        puts "FAIL $name: $message"
+        incr ::failed
+    }
+}
+
+proc overlaps {a b} {
+    expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] &&
+          [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
+}
+
+proc box_of {box} {
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Utilization
+set used 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE CORE_SPACER}} {
+        lappend cells $inst
+    }
+}
+set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+result utilization [expr {$utilization >= [dict get $target utilization]}] \
+    [format "%.2f%% of the core (target %.0f%%)" $utilization [dict get $target utilization]]
+
+# Keep-outs around macros
+lassign $macro_halo halo_x halo_y
+set halo_x [expr {round($halo_x * $dbu)}]
+set halo_y [expr {round($halo_y * $dbu)}]
+set intruders {}
+foreach macro $macros {
+    lassign [box_of [$macro getBBox]] x0 y0 x1 y1
+    set keepout [list [expr {$x0 - $halo_x}] [expr {$y0 - $halo_y}] [expr {$x1 + $halo_x}] [expr {$y1 + $halo_y}]]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {[overlaps $keepout [box_of [$inst getBBox]]]} {
+            lappend intruders [$inst getName]
+        }
+    }
+}
+result keepouts [expr {![llength $intruders]}] \
+    "[llength $intruders] cells inside the halo of [llength $macros] macros [lrange $intruders 0 4]"
+
+# Pin sides
+set wrong {}
+set counted 0
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    set name [$port getName]
+    foreach rule [dict get $target sides] {
+        lassign $rule pattern side
+        if {![string match $pattern $name]} continue
+        incr counted
+        set pin_box [[lindex [$port getBPins] 0] getBBox]
+        set at [dict create \
+            west [expr {[$pin_box xMin] == [$die xMin]}] east [expr {[$pin_box xMax] == [$die xMax]}] \
+            south [expr {[$pin_box yMin] == [$die yMin]}] north [expr {[$pin_box yMax] == [$die yMax]}]]
+        if {![dict get $at $side]} {
+            lappend wrong "$name not $side"
+        }
+        break
+    }
+}
+result pin_sides [expr {![llength $wrong] && $counted}] \
+    "$counted ports checked, [llength $wrong] on the wrong side [lrange $wrong 0 4]"
+
+# Macro orientation
+# The signal pins of each macro must face a channel of logic at least
+# channel_min wide, clear of other macros and inside the core.
+set facing {}
+foreach macro $macros {
+    lassign [box_of [$macro getBBox]] x0 y0 x1 y1
+    set pins_x0 $x1
+    set pins_x1 $x0
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} continue
+        set pins_x0 [expr {min($pins_x0, $x)}]
+        set pins_x1 [expr {max($pins_x1, $x)}]
+    }
+    set width [expr {round($channel_min * $dbu)}]
+    if {$pins_x1 - $x0 < ($x1 - $x0) / 4} {
+        set side west
+        set channel [list [expr {$x0 - $width}] $y0 $x0 $y1]
+    } elseif {$x1 - $pins_x0 < ($x1 - $x0) / 4} {
+        set side east
+        set channel [list $x1 $y0 [expr {$x1 + $width}] $y1]
+    } else {
+        lappend facing "[$macro getName] pins on no single edge"
+        continue
+    }
+    if {[lindex $channel 0] < [$core xMin] || [lindex $channel 2] > [$core xMax]} {
+        lappend facing "[$macro getName] ([$macro getOrient]) faces the core edge on the $side"
+        continue
+    }
+    foreach other $macros {
+        if {$other ne $macro && [overlaps $channel [box_of [$other getBBox]]]} {
+            lappend facing "[$macro getName] ([$macro getOrient]) faces [$other getName] on the $side"
+        }
+    }
+}
+result macro_orientation [expr {![llength $facing]}] \
+    "[llength $macros] macros, [llength $facing] faults [lrange $facing 0 3]"
+
+# Scan chains
+# Each chain runs from scan_in[k] through SI and QN of its flops, and through
+# buffers or inverters that repair put in, to scan_out[k].
+proc chain_step {net output} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {[$output getNet] eq $net} {
+                return [list port]
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                    return [list flop $inst]
+                }
+                if {[regexp {^(BUF|INV|HB)} $master]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend next [$out getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return {}
+}
+
+set in_chain [dict create]
+set chain_faults {}
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    if {$input eq "NULL" || $output eq "NULL"} {
+        lappend chain_faults "chain $chain has no ports"
+        continue
+    }
+    set net [$input getNet]
+    set length 0
+    set reached 0
+    while {$net ne "NULL" && $length <= [llength $cells]} {
+        set step [chain_step $net $output]
+        if {[lindex $step 0] eq "port"} {
+            set reached 1
+            break
+        }
+        if {![llength $step]} break
+        set flop [lindex $step 1]
+        if {[dict exists $in_chain [$flop getName]]} {
+            lappend chain_faults "[$flop getName] twice"
+            break
+        }
+        dict set in_chain [$flop getName] $chain
+        incr length
+        set net [[$flop findITerm QN] getNet]
+    }
+    if {!$reached} {
+        lappend chain_faults "chain $chain breaks after $length flops"
+    }
+    lappend lengths $length
+}
+set functional 0
+set unchained {}
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|DFFHQN|DFFHQx|DFFASR)} $master]} {
+        set name [$inst getName]
+        set excluded 0
+        foreach pattern $scan_exclude {
+            if {[string match $pattern $name]} {
+                set excluded 1
+            }
+        }
+        if {$excluded} continue
+        incr functional
+        if {![dict exists $in_chain $name]} {
+            lappend unchained $name
+        }
+    }
+}
+result scan_chains [expr {$scan_chains == [dict get $target chains] && ![llength $chain_faults] && ![llength $unchained]}] \
+    "$scan_chains chains (target [dict get $target chains]) of lengths $lengths, $functional flops, [llength $unchained] outside a chain [lrange $unchained 0 3], faults [lrange $chain_faults 0 3]"
+
+# Routing layers
+set top [$tech findLayer [dict get $target top_layer]]
+set supply [dict get $target supply_layer]
+set high {}
+foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$port getSigType] in {POWER GROUND}} {
+                if {[$layer getName] ne $supply} {
+                    lappend high "[$port getName] on [$layer getName]"
+                }
+            } elseif {[$layer getRoutingLevel] > [$top getRoutingLevel]} {
+                lappend high "[$port getName] on [$layer getName]"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top getRoutingLevel]} {
+                lappend high "[$net getName] strap on [$layer getName]"
+                break
+            }
+        }
+    }
+}
+set settings_ok [expr {$top_routing_layer eq [dict get $target top_layer] && $supply_pin_layer eq $supply}]
+result routing_layers [expr {$settings_ok && ![llength [lsort -unique $high]]}] \
+    "flow routes to $top_routing_layer with supply pins on $supply_pin_layer (targets [dict get $target top_layer], $supply), [llength [lsort -unique $high]] shapes above [lrange [lsort -unique $high] 0 3]"
+
+# SLVT share
+set slvt 0
+foreach inst $cells {
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+        incr slvt
+    }
+}
+set share [expr {100.0 * $slvt / max([llength $cells], 1)}]
+result slvt_share [expr {$share <= $slvt_share_max}] \
+    [format "%.1f%% of %d cells (at most %.0f%%)" $share [llength $cells] $slvt_share_max]
+
+if {$failed} {
+    puts "FAIL $level $stage: $failed checks failed"
+    exit 1
+}
+puts "PASS $level $stage: all floorplan and scan targets met"
