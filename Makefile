@@ -135,10 +135,11 @@ check-floorplan: place
 equivalence: place
 	@tools/equivalence.sh place
 
-# Early sign-off on the placed DEF, or on the netlist of a level that is not placed
-early:
-	@if [ -f $(BUILD)/place.def ]; then input=$(BUILD)/place.def; else input=$(BUILD)/synth.v; fi; \
-	signoff run signoff/$(LEVEL).toml --early $$input
+# Early sign-off on the placed DEF, or with EARLY_FROM=synth on the netlist
+EARLY_FROM ?= place
+early_input = $(if $(filter synth,$(EARLY_FROM)),$(BUILD)/synth.v,$(BUILD)/$(EARLY_FROM).def)
+early: $(EARLY_FROM)
+	signoff run signoff/$(LEVEL).toml --early $(early_input)
 
 signoff:
 	@for level in $(LEVELS); do $(MAKE) final abstract LEVEL=$$level ABSTRACT_FROM=final || exit 1; done
