@@ -3,7 +3,7 @@ include = "signoff/ahm_slice.limits.toml"
 design = "designs/ahm_slice.json"
 
 [files]
-synth = "build/ahm_slice/synth/synth.v"
+synth = "build/ahm_slice/synth.v"
 def = "build/ahm_slice/final.def"
 gds = "build/ahm_slice/final.gds"
 

@@ -3,7 +3,7 @@ include = "signoff/ahm_stats.limits.toml"
 design = "designs/ahm_stats.json"
 
 [files]
-synth = "build/ahm_stats/synth/synth.v"
+synth = "build/ahm_stats/synth.v"
 def = "build/ahm_stats/final.def"
 gds = "build/ahm_stats/final.gds"
 

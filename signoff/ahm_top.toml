@@ -3,7 +3,7 @@ include = "signoff/ahm_top.limits.toml"
 design = "designs/ahm_top.json"
 
 [files]
-synth = "build/ahm_top/synth/synth.v"
+synth = "build/ahm_top/synth.v"
 def = "build/ahm_top/final.def"
 gds = "build/ahm_top/final.gds"
 
