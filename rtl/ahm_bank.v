@@ -149,23 +149,13 @@ module ahm_bank (
     assign read_data = stored;
     assign readback_valid = add_readback;
 
-    // epoch check and saturation
-    wire        epoch_match = stored[23:22] == add_epoch;
-    wire [10:0] count = epoch_match ? stored[10:0] : 11'd0;
-    wire [10:0] null_count = epoch_match ? stored[21:11] : 11'd0;
-    wire [34:0] power_sum = epoch_match ? stored[58:24] : 35'd0;
-    wire [34:0] null_power_sum = epoch_match ? stored[93:59] : 35'd0;
-    wire [22:0] i_sum = epoch_match ? stored[116:94] : 23'd0;
-    wire [22:0] q_sum = epoch_match ? stored[139:117] : 23'd0;
-    wire [28:0] square_real_sum = epoch_match ? stored[168:140] : 29'd0;
-    wire [28:0] square_imag_sum = epoch_match ? stored[197:169] : 29'd0;
-    wire [28:0] cross_real_sum = epoch_match ? stored[226:198] : 29'd0;
-    wire [28:0] cross_imag_sum = epoch_match ? stored[255:227] : 29'd0;
+    // field-wise add
+    // The adders take both registers straight. The epoch check and the 2047
+    // limit only choose among the old field, the sum, the update and zero
+    // at the end, which keeps them off the carry chains.
+    wire [10:0] count = stored[10:0];
+    wire [10:0] null_count = stored[21:11];
 
-    wire add_sample = ~add_null & (count != 11'd2047);
-    wire add_null_sample = add_null & (null_count != 11'd2047);
-
-    // update fields
     wire [23:0] power = add_data[23:0];
     wire [11:0] sample_i = add_data[35:24];
     wire [11:0] sample_q = add_data[47:36];
@@ -174,28 +164,56 @@ module ahm_bank (
     wire [18:0] cross_real = add_data[102:84];
     wire [18:0] cross_imag = add_data[121:103];
 
-    wire [34:0] power_term = add_sample ? {11'd0, power} : 35'd0;
-    wire [34:0] null_power_term = add_null_sample ? {11'd0, power} : 35'd0;
-    wire [22:0] i_term = add_sample ? {{11{sample_i[11]}}, sample_i} : 23'd0;
-    wire [22:0] q_term = add_sample ? {{11{sample_q[11]}}, sample_q} : 23'd0;
-    wire [28:0] square_real_term = add_sample ? {{11{square_real[17]}}, square_real} : 29'd0;
-    wire [28:0] square_imag_term = add_sample ? {{11{square_imag[17]}}, square_imag} : 29'd0;
-    wire [28:0] cross_real_term = add_sample ? {{10{cross_real[18]}}, cross_real} : 29'd0;
-    wire [28:0] cross_imag_term = add_sample ? {{10{cross_imag[18]}}, cross_imag} : 29'd0;
+    wire [255:0] update;
+
+    assign update[10:0] = 11'd1;
+    assign update[21:11] = 11'd1;
+    assign update[23:22] = 2'b00;
+    assign update[58:24] = {11'd0, power};
+    assign update[93:59] = {11'd0, power};
+    assign update[116:94] = {{11{sample_i[11]}}, sample_i};
+    assign update[139:117] = {{11{sample_q[11]}}, sample_q};
+    assign update[168:140] = {{11{square_real[17]}}, square_real};
+    assign update[197:169] = {{11{square_imag[17]}}, square_imag};
+    assign update[226:198] = {{10{cross_real[18]}}, cross_real};
+    assign update[255:227] = {{10{cross_imag[18]}}, cross_imag};
 
     wire [255:0] sum;
 
-    assign sum[10:0] = count + {10'd0, add_sample};
-    assign sum[21:11] = null_count + {10'd0, add_null_sample};
-    assign sum[23:22] = add_epoch;
-    assign sum[58:24] = power_sum + power_term;
-    assign sum[93:59] = null_power_sum + null_power_term;
-    assign sum[116:94] = i_sum + i_term;
-    assign sum[139:117] = q_sum + q_term;
-    assign sum[168:140] = square_real_sum + square_real_term;
-    assign sum[197:169] = square_imag_sum + square_imag_term;
-    assign sum[226:198] = cross_real_sum + cross_real_term;
-    assign sum[255:227] = cross_imag_sum + cross_imag_term;
+    assign sum[10:0] = count + 11'd1;
+    assign sum[21:11] = null_count + 11'd1;
+    assign sum[23:22] = 2'b00;
+    assign sum[58:24] = stored[58:24] + update[58:24];
+    assign sum[93:59] = stored[93:59] + update[93:59];
+    assign sum[116:94] = stored[116:94] + update[116:94];
+    assign sum[139:117] = stored[139:117] + update[139:117];
+    assign sum[168:140] = stored[168:140] + update[168:140];
+    assign sum[197:169] = stored[197:169] + update[197:169];
+    assign sum[226:198] = stored[226:198] + update[226:198];
+    assign sum[255:227] = stored[255:227] + update[255:227];
+
+    // choice per field group
+    wire epoch_match = stored[23:22] == add_epoch;
+    wire sample_full = count == 11'd2047;
+    wire null_full = null_count == 11'd2047;
+
+    wire sample_keep = epoch_match & (add_null | sample_full);
+    wire sample_add = epoch_match & ~add_null & ~sample_full;
+    wire sample_new = ~epoch_match & ~add_null;
+    wire null_keep = epoch_match & (~add_null | null_full);
+    wire null_add = epoch_match & add_null & ~null_full;
+    wire null_new = ~epoch_match & add_null;
+
+    // N, P and the six signed sums follow non-null samples, N0 and P0 null ones
+    localparam [255:0] SAMPLE_FIELDS = 256'hffffffffffffffffffffffffffffffffffffffffc000000007ffffffff0007ff;
+    localparam [255:0] NULL_FIELDS = 256'h00000000000000000000000000000000000000003ffffffff8000000003ff800;
+
+    wire [255:0] keep_mask = ({256{sample_keep}} & SAMPLE_FIELDS) | ({256{null_keep}} & NULL_FIELDS);
+    wire [255:0] add_mask = ({256{sample_add}} & SAMPLE_FIELDS) | ({256{null_add}} & NULL_FIELDS);
+    wire [255:0] new_mask = ({256{sample_new}} & SAMPLE_FIELDS) | ({256{null_new}} & NULL_FIELDS);
+
+    wire [255:0] fields = (keep_mask & stored) | (add_mask & sum) | (new_mask & update);
+    wire [255:0] result = fields | {232'd0, add_epoch, 22'd0};
 
     // macro pin registers
     wire gated_write_clk;
@@ -210,7 +228,7 @@ module ahm_bank (
     reg [255:0] write_data;
 
     always @(posedge gated_write_clk) begin
-        write_data <= add_update ? sum : 256'd0;
+        write_data <= add_update ? result : 256'd0;
     end
 
     reg       chip_enable;
