@@ -77,6 +77,7 @@ module ahm_tb;
   // Bench state
 
   string     test_name = "workload";
+  bit        verbose = 0;
   int        errors = 0;
   longint    cycle = 0;
   longint    watchdog_cycles = 400000;
@@ -149,7 +150,13 @@ module ahm_tb;
     if (b.slot_end) swap_cycle[model.epoch] = cycle;
     model.accept(b, cycle);
     model_other_phase.accept(b, cycle);
-    if (b.slot_end) compare_phases();
+    if (b.slot_end) begin
+      compare_phases();
+      if (verbose)
+        $display("swap: epoch %0d ends at cycle %0d, word 0 %016h, running %0d, waiting %0d",
+                 model.last_pass.epoch, cycle, model.last_pass.words[0],
+                 model.running != null, model.waiting != null);
+    end
   endfunction
 
   always @(posedge clk) begin
@@ -266,6 +273,7 @@ module ahm_tb;
         word_index = 0;
         last_offered = 0;
         if (model.running == null) fail("result stream with no pass expected");
+        else if (verbose) $display("stream: epoch %0d starts at cycle %0d", model.running.epoch, cycle);
         model.stream_started();
         model_other_phase.stream_started();
       end
@@ -317,8 +325,8 @@ module ahm_tb;
     res_tready <= (cycle + 1 >= stall_until) && stim.chance(ready_permille);
 
   // Ring driver and monitor. Every byte sampled on ring_in must come back
-  // on ring_out six ring cycles later, except the data byte of a read
-  // frame, which is captured as the read's answer.
+  // on ring_out, except the data byte of a read frame, which is captured as
+  // the read's answer.
 
   typedef enum { RING_IDLE, RING_PASS, RING_READ_DATA } ring_kind_t;
 
@@ -329,7 +337,9 @@ module ahm_tb;
     bit         frame_end;
   } ring_byte_t;
 
-  localparam int RING_LATENCY = 6;
+  // A byte sampled at edge k leaves on ring_out at edge k+6. The monitor
+  // reads ring_out as it was before each edge, so it sees the byte at k+7.
+  localparam int RING_LATENCY = 7;
   ring_byte_t ring_send [$];
   ring_byte_t ring_sent [64];
   logic [7:0] ring_in_history [64];
@@ -340,8 +350,10 @@ module ahm_tb;
   int         ring_done_id = -1;
 
   always @(posedge ring_clk) begin
+    // Bytes sampled while the ring's reset synchronizer releases are not
+    // checked, so the monitor starts eight cycles after ring_rst_n rises.
     if (!ring_rst_n) begin
-      ring_valid_from = ring_edge + 1;
+      ring_valid_from = ring_edge + 8;
     end else begin
       int now;
       int back;
@@ -576,6 +588,7 @@ module ahm_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
     stim = new(seed);
     model = new(0);
     model_other_phase = new(1);

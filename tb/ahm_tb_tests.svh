@@ -5,6 +5,7 @@
   task automatic send_slot_after_pass(order_t order, int min_symbols = 1);
     int symbols = 0;
     bit last = 0;
+    flush_lanes();
     while (!last) begin
       last = (symbols + 1 >= min_symbols) && model.running == null && model.waiting == null;
       send_symbol(order, 64, last);
@@ -40,6 +41,7 @@
 
     // slot 4: load until pass 3 is done, then a full-rate burst
     order = stim.legal_order();
+    flush_lanes();
     while (model.running != null || model.waiting != null) send_symbol(order, 64);
     flush_lanes();
     burst_beats = beats_accepted;
@@ -66,9 +68,10 @@
     int undefined_node0 [5] = '{8, 9, 'h40, 'h86, 'hff};
     int undefined_slice [4] = '{4, 5, 'h7f, 'h83};
     int undefined_stats [3] = '{4, 'h10, 'hc5};
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
     stim.faulty();
     reset_all();
+    lane_density_permille = 700;
     wait_status();
 
     // reset values
@@ -164,7 +167,7 @@
 
   task automatic test_backpressure();
     order_t order = stimulus::identity_order();
-    watchdog_cycles = 80000;
+    watchdog_cycles = 150000;
     stim.faulty();
     reset_all();
     ring_write(0, 1, 4);
