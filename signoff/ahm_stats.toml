@@ -7,6 +7,24 @@ synth = "build/ahm_stats/synth.v"
 def = "build/ahm_stats/final.def"
 gds = "build/ahm_stats/final.gds"
 
+# port budgets, derived in the timing budgets document
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 # modes
 [[mode]]
 name = "func"

@@ -1,0 +1,53 @@
+# Top settings
+
+# Floorplan
+set site asap7sc7p5t
+set core_margin 1.08
+# Channels between partitions may be 10 um at most.
+set channel 9.99
+set north_strip 20.0
+set south_strip 15.0
+# The end bands hold the lane ports and crossbar (west) and the result ports
+# (east). Beside a partition a row piece needs 14 um for a tap, halo included.
+set west_band 16.0
+set east_band 16.0
+
+# Rows stop this far from a partition.
+set macro_halo {1.0 1.08}
+
+# Power grid
+# Straps as {layer width pitch offset}. The strips get M5 and M6 straps like a
+# partition; the M7 straps run over the whole die and meet the partitions' M6
+# supply pins.
+set power_straps {
+    {M5 0.12 5.4 0.3}
+    {M6 0.288 5.4 0.513}
+    {M7 0.544 10.8 2.0}
+}
+set supply_pin_layer M7
+set macro_grid_layers {M6 M7}
+set tap_distance 25
+
+# Routing layers
+set min_routing_layer M2
+set min_clock_layer M4
+set top_routing_layer M7
+
+# Pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# Scan
+set scan_chains 8
+set scan_exclude {}
+
+# Placement
+set place_density 0.5
+
+# Timing repair
+# The partitions are timed by their views here, which read hold a few ps
+# better than flat timing does, so the top keeps 10 ps in hand.
+set hold_margin 10
+
+# Routing
+set routing_adjustment 0.25
