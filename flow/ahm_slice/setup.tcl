@@ -38,3 +38,11 @@ set scan_exclude {}
 
 # Placement
 set place_density 0.62
+
+# Timing repair
+# Flat timing across the hierarchy reads hold inside a block a few ps worse
+# than the block alone, so the block keeps 10 ps in hand.
+set hold_margin 10
+
+# Routing
+set routing_adjustment 0.25

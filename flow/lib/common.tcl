@@ -29,9 +29,12 @@ proc read_views {} {
     read_corners
 }
 
-proc read_constraints {} {
+proc read_constraints {{sdc ""}} {
     global platform
-    read_sdc $::env(SDC_FUNC)
+    if {$sdc eq ""} {
+        set sdc $::env(SDC_FUNC)
+    }
+    read_sdc $sdc
 
     # The functional constraints hold scan_en low. Layout leaves it free, so
     # that the shift paths through the scan inputs are timed and get their hold
@@ -51,10 +54,18 @@ proc load_netlist {netlist} {
     read_constraints
 }
 
+# Behind the clock tree the constraints are read with clock_tree_built set, so
+# that port delays count from the registers' mean clock arrival.
 proc load_stage {stage} {
     read_views
     read_db $::build/$stage.odb
+    if {$stage in {cts route final}} {
+        set ::clock_tree_built 1
+    }
     read_constraints
+    if {[info exists ::clock_tree_built]} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 # The database is for the next stage, the DEF for the open tools and the

@@ -77,12 +77,14 @@ proc site_size {site_name} {
     error "no site $site_name"
 }
 
-# Macro at a position relative to the core's lower left corner, in um
+# Macro at a position relative to the core's lower left corner, in um. The
+# placer moves it the least step that puts its pins on their layer's tracks,
+# without which the router finds no access to them.
 proc place_macro_at {inst x y orientation} {
     set core [[ord::get_db_block] getCoreArea]
     set x [expr {[microns [$core xMin]] + $x}]
     set y [expr {[microns [$core yMin]] + $y}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
 }
 

@@ -1,0 +1,49 @@
+# Views of a placed partition for the top: its LEF and one timing view per
+# session, since a session with several corners gives every view the slow
+# clock-to-output.
+
+source $::env(FLOW_LIB)/report.tcl
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set stage $::env(STAGE)
+set corner $::env(CORNER)
+source $::env(FLOW)/setup.tcl
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+set name [string toupper $corner]
+foreach lib [concat $::env(LIBS_$name) $::env(MACRO_LIBS_$name)] {
+    read_liberty $lib
+}
+read_db $build/$stage.odb
+
+# The driving cells of the constraints name the slow library and would be
+# counted into every arc of the view, so they are left out.
+set out $build/abstract
+file mkdir $out
+set source [open $::env(SDC_FUNC)]
+set kept [open $out/$level.views.sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match "set_driving_cell*" [string trim $line]]} {
+        puts $kept $line
+    }
+}
+close $source
+close $kept
+
+if {$stage in {cts route final}} {
+    set ::clock_tree_built 1
+}
+read_sdc $out/$level.views.sdc
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $out/$level.lef
+}

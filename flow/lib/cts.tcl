@@ -1,0 +1,28 @@
+# Clock tree stage: tree, port budgets against it, setup and hold repair
+
+source $::env(FLOW_LIB)/common.tcl
+
+load_stage place
+routing_layers
+source $flow_dir/clock.tcl
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+set_propagated_clock [all_clocks]
+
+# Port delays follow the tree from here on
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_clock_nets
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew > $build/reports/cts.skew.rpt
+report_stage cts
+save_stage cts
