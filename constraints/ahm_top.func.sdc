@@ -53,6 +53,16 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in*]
 set_output_delay {*}$ring -max 4000 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
+# scan inputs
+# Layout frees scan_en in this mode so that the shift paths get their hold
+# repair, so the scan inputs are timed here too, with 30% of the period as
+# in shift. Chain 7 holds the ring_clk flops alone.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -max 280 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$ring -max 3000 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
+
 # The tester reads scan_out only while shifting, which the shift mode times.
 set_false_path -to [get_ports scan_out*]
 

@@ -7,6 +7,31 @@ synth = "build/ahm_top/synth.v"
 def = "build/ahm_top/final.def"
 gds = "build/ahm_top/final.gds"
 
+# Scan inputs in the functional mode, which layout times with scan_en free.
+# Chain 7 runs on ring_clk.
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.280]
+
+# port budgets while shifting; the functional ones are locked
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 # modes
 [[mode]]
 name = "func"
