@@ -98,6 +98,8 @@ module ahm_tb;
   endfunction
 
   task automatic finish_test();
+    $display("checked %0d result words of %0d passes, %0d beats accepted",
+             words_checked, model.pass_count, beats_accepted);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
     $finish;
@@ -241,6 +243,7 @@ module ahm_tb;
   logic [63:0] previous_alarm = '0;
   bit          alarm_known = 0;
   longint      pass_cycles [$];
+  int          words_checked = 0;
 
   function automatic void check_word(logic [63:0] got, logic [63:0] expected);
     string names [9] = '{"received power", "noise floor", "image ratio", "DC ratio",
@@ -282,8 +285,10 @@ module ahm_tb;
         if (model.running != null) pass_cycles.push_back(cycle - swap_cycle[model.running.epoch]);
       end
       if (res_tvalid && res_tready) begin
-        if (model.running != null && word_index < ANTENNAS)
+        if (model.running != null && word_index < ANTENNAS) begin
           check_word(res_tdata, model.running.words[word_index]);
+          words_checked++;
+        end
         if (res_tlast != (word_index == ANTENNAS - 1))
           fail($sformatf("res_tlast is %0d on word %0d", res_tlast, word_index));
         if (res_tlast || word_index == ANTENNAS - 1) begin
@@ -560,9 +565,11 @@ module ahm_tb;
     if (pass_cycles.size() > 0) begin
       longint measured = pass_cycles[pass_cycles.size() - 1];
       longint reported = 256 * high + low;
-      // The bench counts from the edge that accepts the slot-end beat, the
-      // design from the swap a cycle or two later.
-      if (reported > measured || reported < measured - 2)
+      // The bench counts at the ports, from the edge that accepts the
+      // slot-end beat to the edge that sees the last word. The statistics
+      // partition counts from its own cfg_swap to its own res_tvalid, so
+      // the registers between it and the ports shorten the count a little.
+      if (reported > measured || reported < measured - 8)
         fail($sformatf("PASS_CYCLES %0d against %0d measured", reported, measured));
     end
   endtask

@@ -220,9 +220,31 @@
     end
   endtask
 
+  // A full-rate slot that drives the last subband's records past the count
+  // limit with full-scale samples, half of them null, so that every field
+  // reaches its largest sum
+  task automatic send_limit_slot(int res);
+    order_t order = stimulus::identity_order();
+    for (int re = 0; re < res; re++) begin
+      beat_t beats [$];
+      stim.re_beats(order, re, re == res - 1, re == res - 1, beats);
+      foreach (beats[j]) begin
+        beats[j].ref_i = -32768;
+        beats[j].ref_q = -32768;
+        for (int l = 0; l < LANES; l++) begin
+          beats[j].lane[l].i = beats[j].lane[l].antenna[0] ? 2047 : -2048;
+          beats[j].lane[l].q = -2048;
+          beats[j].lane[l].clip = 1;
+        end
+        send_beat(beats[j], 0);
+      end
+      while (lane_queue.size() >= 16) @(posedge clk);
+    end
+  endtask
+
   task automatic test_clip();
     order_t order = stimulus::identity_order();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 120000;
     stim.null_period = 4;
     reset_all();
     lane_density_permille = 800;
@@ -238,9 +260,24 @@
     wait_pass();
 
     stim.clip_permille = 1000;
-    send_slot(stim.legal_order(), 10);
+    order = stim.legal_order();
+    send_re(order, 0);
+    flush_lanes();
+    ring_write(0, 1, 1);
+    commit_config();
+    send_slot(order, 10);
     wait_pass();
-    expect_results(2);
+
+    // with a subband width of 1, subband 31 takes 4169 of the 4200 REs,
+    // about half of them null
+    stim.null_period = 2;
+    send_limit_slot(4200);
+    wait_pass();
+    expect_results(3);
+    for (int a = 0; a < ANTENNAS; a++) begin
+      check_equal($sformatf("model N of antenna %0d, subband 31", a), model.finished[2].record_of(a, 31).n, 2047);
+      check_equal($sformatf("model N0 of antenna %0d, subband 31", a), model.finished[2].record_of(a, 31).n0, 2047);
+    end
     check_status();
   endtask
 
