@@ -220,20 +220,20 @@
     end
   endtask
 
-  // A full-rate slot that drives the last subband's records past the count
-  // limit with full-scale samples, half of them null, so that every field
-  // reaches its largest sum
-  task automatic send_limit_slot(int res);
+  // Full-rate symbols of full-scale samples. I = -2048 with Q = 0 or -2048
+  // gives the largest c2r and c2i terms, and the reference of -32768 the
+  // largest xr.
+  task automatic send_limit_symbol(int res, bit slot_end);
     order_t order = stimulus::identity_order();
     for (int re = 0; re < res; re++) begin
       beat_t beats [$];
-      stim.re_beats(order, re, re == res - 1, re == res - 1, beats);
+      stim.re_beats(order, re, re == res - 1, slot_end && re == res - 1, beats);
       foreach (beats[j]) begin
         beats[j].ref_i = -32768;
         beats[j].ref_q = -32768;
         for (int l = 0; l < LANES; l++) begin
           beats[j].lane[l].i = beats[j].lane[l].antenna[0] ? 2047 : -2048;
-          beats[j].lane[l].q = -2048;
+          beats[j].lane[l].q = beats[j].lane[l].antenna[1] ? 0 : -2048;
           beats[j].lane[l].clip = 1;
         end
         send_beat(beats[j], 0);
@@ -268,15 +268,20 @@
     send_slot(order, 10);
     wait_pass();
 
-    // with a subband width of 1, subband 31 takes 4169 of the 4200 REs,
-    // about half of them null
+    // With a subband width of 1, subband 31 takes 4169 of the first
+    // symbol's 4200 REs, about half of them null, and stops at 2047 of each.
+    // The second symbol starts again at subband 0.
     stim.null_period = 2;
-    send_limit_slot(4200);
+    send_limit_symbol(4200, 0);
+    send_limit_symbol(40, 1);
     wait_pass();
     expect_results(3);
     for (int a = 0; a < ANTENNAS; a++) begin
-      check_equal($sformatf("model N of antenna %0d, subband 31", a), model.finished[2].record_of(a, 31).n, 2047);
-      check_equal($sformatf("model N0 of antenna %0d, subband 31", a), model.finished[2].record_of(a, 31).n0, 2047);
+      record_t last = model.finished[2].record_of(a, 31);
+      record_t first = model.finished[2].record_of(a, 0);
+      if (last.n != 2047 || last.n0 != 2047 || first.n + first.n0 != 2)
+        fail($sformatf("model records of antenna %0d: subband 31 N %0d N0 %0d, subband 0 N+N0 %0d",
+                       a, last.n, last.n0, first.n + first.n0));
     end
     check_status();
   endtask
