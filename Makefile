@@ -59,8 +59,10 @@ export SDC_FUNC RTL_FILES BLACKBOXES
 # Synthesis settings
 # The thin xp cells are kept out as in the kit's own flow, and the flops without
 # a scan twin because every functional flop is swapped after the floorplan.
+# Partitions are black boxes here, timed by guess at their ports, so the top
+# synthesizes before any partition is placed.
 export SYNTH_LIBS = $(LIBS_SS)
-export MACRO_LIBS = $(MACRO_LIBS_SS)
+export MACRO_LIBS = $(foreach m,$(KIT_MACROS),$(LIB_DIR)/$(m).lib)
 export SYNTH_SDC = $(SDC_FUNC)
 export SYNTH_OUT = $(BUILD)/synth
 export SYNTH_NETLIST = $(BUILD)/synth.v
@@ -86,17 +88,21 @@ endef
 
 LIB_COMMON = $(FLOW_LIB)/common.tcl $(FLOW_LIB)/report.tcl $(FLOW)/setup.tcl
 
-.PHONY: synth floorplan place cts route final abstract image reference \
+.PHONY: synth partition-views floorplan place cts route final abstract image \
 	ci-place check-place check-floorplan equivalence early signoff clean-level
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "no RTL files for $(LEVEL) (is $(DESIGN_JSON) there?)"; exit 1; }
 	$(call stage,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(SYNTH))
 
-floorplan: synth
+# A level with partitions needs their views first
+partition-views:
+	@for partition in $(PARTITIONS); do $(MAKE) --no-print-directory abstract LEVEL=$$partition || exit 1; done
+
+floorplan: synth partition-views
 	$(call stage,floorplan,$(BUILD)/synth.v $(SDC_FUNC) $(LIB_COMMON) $(FLOW_LIB)/floorplan.tcl \
 		$(FLOW_LIB)/macros.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/pdn.tcl $(FLOW_LIB)/scan.tcl \
-		$(FLOW)/floorplan.tcl $(MACRO_LEFS),$(PNR) $(FLOW_LIB)/floorplan.tcl)
+		$(FLOW)/floorplan.tcl $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF),$(PNR) $(FLOW_LIB)/floorplan.tcl)
 
 place: floorplan
 	$(call stage,place,$(BUILD)/floorplan.odb $(LIB_COMMON) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan.tcl \
