@@ -114,8 +114,22 @@ cts: place
 route: cts
 	$(call stage,route,$(BUILD)/cts.odb $(LIB_COMMON) $(FLOW_LIB)/route.tcl,$(PNR) $(FLOW_LIB)/route.tcl)
 
+# The GDS is the final DEF merged with the cells' layouts by KLayout. The kit's
+# SRAMs have no layout, so their cells stay empty.
+GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	$(foreach p,$(PARTITIONS),build/$(p)/final.gds)
+LEF_FILES = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+define merge_gds
+sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(LEF_FILES),<lef-files>$(abspath $(lef))</lef-files>)#' \
+	$(PLATFORM_DIR)/KLayout/asap7.lyt > $(BUILD)/klayout.lyt && \
+GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/final.def \
+	-rd in_files="$(GDS_FILES)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/klayout.lyt \
+	-rd out_file=$(BUILD)/final.gds -r $(FLOW_HOME)/util/def2stream.py
+endef
+
 final: route
-	$(call stage,final,$(BUILD)/route.odb $(LIB_COMMON) $(FLOW_LIB)/final.tcl,$(PNR) $(FLOW_LIB)/final.tcl)
+	$(call stage,final,$(BUILD)/route.odb $(LIB_COMMON) $(FLOW_LIB)/final.tcl $(GDS_FILES), \
+		$(PNR) $(FLOW_LIB)/final.tcl && $(merge_gds))
 
 # Partition views for the top, from the latest database of the level
 ABSTRACT_FROM ?= place
