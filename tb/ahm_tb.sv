@@ -155,8 +155,8 @@ module ahm_tb;
     if (b.slot_end) begin
       compare_phases();
       if (verbose)
-        $display("swap: epoch %0d ends at cycle %0d, word 0 %016h, running %0d, waiting %0d",
-                 model.last_pass.epoch, cycle, model.last_pass.words[0],
+        $display("swap: epoch %0d ends at cycle %0d, alarm %016h, running %0d, waiting %0d",
+                 model.last_pass.epoch, cycle, model.last_pass.alarm,
                  model.running != null, model.waiting != null);
     end
   endfunction
