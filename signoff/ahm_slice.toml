@@ -2,9 +2,14 @@
 include = "signoff/ahm_slice.limits.toml"
 design = "designs/ahm_slice.json"
 
+# Stage of the layout, so that a check can run on an earlier database
+# (-D stage=place).
+[vars]
+stage = "final"
+
 [files]
 synth = "build/ahm_slice/synth.v"
-def = "build/ahm_slice/final.def"
+def = "build/ahm_slice/$stage.def"
 gds = "build/ahm_slice/final.gds"
 
 # port budgets, derived in the timing budgets document
@@ -44,3 +49,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops after the floorplan and the eight chains are stitched after the first placement; the RTL ties scan_out low"
+
+# clip count of the base revision
+[[allow]]
+what = "constant_output"
+names = ["stat_clip_count"]
+reason = "the base revision drives the clip count with zero; the ECO gives it its saturating counter"

@@ -2,9 +2,14 @@
 include = "signoff/ahm_stats.limits.toml"
 design = "designs/ahm_stats.json"
 
+# Stage of the layout, so that a check can run on an earlier database
+# (-D stage=place).
+[vars]
+stage = "final"
+
 [files]
 synth = "build/ahm_stats/synth.v"
-def = "build/ahm_stats/final.def"
+def = "build/ahm_stats/$stage.def"
 gds = "build/ahm_stats/final.gds"
 
 # port budgets, derived in the timing budgets document
