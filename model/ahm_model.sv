@@ -522,7 +522,6 @@ package ahm_model;
     // An unclean slot is read back, which cleans its page, and gives no
     // result. We assume its readback ends before the next swap.
     local function void start(pass_result pass);
-      int page = pass.epoch & 1;
       if (pass.unclean) begin
         overrun_count++;
         clean(pass);
