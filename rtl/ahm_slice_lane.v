@@ -47,14 +47,10 @@ module ahm_slice_lane (
     wire signed [17:0] iq_high = sample_i * q_high;
     wire signed [17:0] iq_low = sample_i * q_low;
 
-    wire signed [19:0] i_ref_i_high = sample_i * ref_i_high;
-    wire signed [19:0] i_ref_i_low = sample_i * ref_i_low;
-    wire signed [19:0] q_ref_q_high = sample_q * ref_q_high;
-    wire signed [19:0] q_ref_q_low = sample_q * ref_q_low;
-    wire signed [19:0] q_ref_i_high = sample_q * ref_i_high;
-    wire signed [19:0] q_ref_i_low = sample_q * ref_i_low;
-    wire signed [19:0] i_ref_q_high = sample_i * ref_q_high;
-    wire signed [19:0] i_ref_q_low = sample_i * ref_q_low;
+    wire signed [20:0] cross_real_high = sample_i * ref_i_high + sample_q * ref_q_high;
+    wire signed [20:0] cross_real_low = sample_i * ref_i_low + sample_q * ref_q_low;
+    wire signed [20:0] cross_imag_high = sample_q * ref_i_high - sample_i * ref_q_high;
+    wire signed [20:0] cross_imag_low = sample_q * ref_i_low - sample_i * ref_q_low;
 
     // cycle 5 registers
     reg        product_valid;
@@ -89,14 +85,10 @@ module ahm_slice_lane (
     reg signed [17:0] qq_low_reg;
     reg signed [17:0] iq_high_reg;
     reg signed [17:0] iq_low_reg;
-    reg signed [19:0] i_ref_i_high_reg;
-    reg signed [19:0] i_ref_i_low_reg;
-    reg signed [19:0] q_ref_q_high_reg;
-    reg signed [19:0] q_ref_q_low_reg;
-    reg signed [19:0] q_ref_i_high_reg;
-    reg signed [19:0] q_ref_i_low_reg;
-    reg signed [19:0] i_ref_q_high_reg;
-    reg signed [19:0] i_ref_q_low_reg;
+    reg signed [20:0] cross_real_high_reg;
+    reg signed [20:0] cross_real_low_reg;
+    reg signed [20:0] cross_imag_high_reg;
+    reg signed [20:0] cross_imag_low_reg;
 
     always @(posedge gated_product_clk) begin
         product_null <= in_null;
@@ -112,33 +104,21 @@ module ahm_slice_lane (
         qq_low_reg <= qq_low;
         iq_high_reg <= iq_high;
         iq_low_reg <= iq_low;
-        i_ref_i_high_reg <= i_ref_i_high;
-        i_ref_i_low_reg <= i_ref_i_low;
-        q_ref_q_high_reg <= q_ref_q_high;
-        q_ref_q_low_reg <= q_ref_q_low;
-        q_ref_i_high_reg <= q_ref_i_high;
-        q_ref_i_low_reg <= q_ref_i_low;
-        i_ref_q_high_reg <= i_ref_q_high;
-        i_ref_q_low_reg <= i_ref_q_low;
+        cross_real_high_reg <= cross_real_high;
+        cross_real_low_reg <= cross_real_low;
+        cross_imag_high_reg <= cross_imag_high;
+        cross_imag_low_reg <= cross_imag_low;
     end
 
     // cycle 5 sums
     wire [23:0] ii_low_wide = {{6{ii_low_reg[17]}}, ii_low_reg};
     wire [23:0] qq_low_wide = {{6{qq_low_reg[17]}}, qq_low_reg};
     wire [23:0] iq_low_wide = {{6{iq_low_reg[17]}}, iq_low_reg};
-    wire [20:0] i_ref_i_high_wide = {i_ref_i_high_reg[19], i_ref_i_high_reg};
-    wire [20:0] q_ref_q_high_wide = {q_ref_q_high_reg[19], q_ref_q_high_reg};
-    wire [20:0] q_ref_i_high_wide = {q_ref_i_high_reg[19], q_ref_i_high_reg};
-    wire [20:0] i_ref_q_high_wide = {i_ref_q_high_reg[19], i_ref_q_high_reg};
-    wire [28:0] i_ref_i_low_wide = {{9{i_ref_i_low_reg[19]}}, i_ref_i_low_reg};
-    wire [28:0] q_ref_q_low_wide = {{9{q_ref_q_low_reg[19]}}, q_ref_q_low_reg};
-    wire [28:0] q_ref_i_low_wide = {{9{q_ref_i_low_reg[19]}}, q_ref_i_low_reg};
-    wire [28:0] i_ref_q_low_wide = {{9{i_ref_q_low_reg[19]}}, i_ref_q_low_reg};
+    wire [28:0] cross_real_low_wide = {{8{cross_real_low_reg[20]}}, cross_real_low_reg};
+    wire [28:0] cross_imag_low_wide = {{8{cross_imag_low_reg[20]}}, cross_imag_low_reg};
 
     wire [17:0] square_high = ii_high_reg + qq_high_reg;
     wire [17:0] square_difference_high = ii_high_reg - qq_high_reg;
-    wire [20:0] cross_real_high = i_ref_i_high_wide + q_ref_q_high_wide;
-    wire [20:0] cross_imag_high = q_ref_i_high_wide - i_ref_q_high_wide;
 
     // Every result fits the width of its sum, so the sums wrap safely. The
     // low bits only carry into the kept ones.
@@ -146,8 +126,8 @@ module ahm_slice_lane (
     /* verilator lint_off UNUSEDSIGNAL */
     wire [23:0] square_real_full = {square_difference_high, 6'd0} + ii_low_wide - qq_low_wide;
     wire [23:0] square_imag_full = {iq_high_reg, 6'd0} + iq_low_wide;
-    wire [28:0] cross_real_full = {cross_real_high, 8'd0} + i_ref_i_low_wide + q_ref_q_low_wide;
-    wire [28:0] cross_imag_full = {cross_imag_high, 8'd0} + q_ref_i_low_wide - i_ref_q_low_wide;
+    wire [28:0] cross_real_full = {cross_real_high_reg, 8'd0} + cross_real_low_wide;
+    wire [28:0] cross_imag_full = {cross_imag_high_reg, 8'd0} + cross_imag_low_wide;
     /* verilator lint_on UNUSEDSIGNAL */
 
     // cycle 6 registers
