@@ -1,0 +1,152 @@
+// Lane crossbar (cycle 1). Every sample of a beat goes to slice antenna[5:4]:
+// the first one of a slice in lane order to its lane 0, the second to its
+// lane 1, and any further ones are dropped and counted. Every slice gets the
+// beat's markers, epoch and reference even when it has no sample.
+module ahm_top_crossbar (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    input  wire         beat_valid,
+    input  wire [191:0] beat_iq,
+    input  wire [64:0]  beat_user,
+    input  wire         beat_last,
+    input  wire [31:0]  beat_ref,
+    input  wire [1:0]   beat_epoch,
+
+    output reg  [7:0]   slice_valid,
+    output reg  [95:0]  slice_i,
+    output reg  [95:0]  slice_q,
+    output reg  [31:0]  slice_antenna,
+    output reg  [7:0]   slice_null,
+    output reg  [7:0]   slice_clip,
+    output reg          slice_beat,
+    output reg          slice_symbol_end,
+    output reg          slice_slot_end,
+    output reg  [1:0]   slice_epoch,
+    output reg  [31:0]  slice_ref,
+
+    output reg  [7:0]   drop_count
+);
+
+    // samples as {clip, null, antenna[3:0], Q, I}
+    wire [239:0] sample;
+    genvar       lane_index;
+
+    generate
+        for (lane_index = 0; lane_index < 8; lane_index = lane_index + 1) begin : g_sample
+            assign sample[30*lane_index +: 30] = {beat_user[8*lane_index+6 +: 2], beat_user[8*lane_index +: 4],
+                                                  beat_iq[24*lane_index +: 24]};
+        end
+    endgenerate
+
+    // Slice lane k of slice s is output slot 2s+k. Bit 8*slot+lane of
+    // slot_select picks the top lane that feeds that slot.
+    wire [63:0] slot_select;
+    genvar      slice_index;
+
+    generate
+        for (slice_index = 0; slice_index < 4; slice_index = slice_index + 1) begin : g_select
+            localparam [1:0] SLICE = slice_index;
+            reg [7:0] first;
+            reg [7:0] second;
+            reg       seen_one;
+            reg       seen_two;
+            integer   lane;
+
+            always @(*) begin
+                first = 8'd0;
+                second = 8'd0;
+                seen_one = 1'b0;
+                seen_two = 1'b0;
+                for (lane = 0; lane < 8; lane = lane + 1) begin
+                    if (beat_user[8*lane+4 +: 2] == SLICE) begin
+                        first[lane] = !seen_one;
+                        second[lane] = seen_one && !seen_two;
+                        seen_two = seen_one;
+                        seen_one = 1'b1;
+                    end
+                end
+            end
+
+            assign slot_select[16*slice_index +: 8] = first;
+            assign slot_select[16*slice_index+8 +: 8] = second;
+        end
+    endgenerate
+
+    // AND-OR selection
+    reg [239:0] picked;
+    reg [7:0]   slot_valid;
+    integer     slot;
+    integer     lane;
+
+    always @(*) begin
+        picked = 240'd0;
+        for (slot = 0; slot < 8; slot = slot + 1) begin
+            for (lane = 0; lane < 8; lane = lane + 1) begin
+                picked[30*slot +: 30] = picked[30*slot +: 30] | ({30{slot_select[8*slot+lane]}} & sample[30*lane +: 30]);
+            end
+            slot_valid[slot] = |slot_select[8*slot +: 8];
+        end
+    end
+
+    // slice lane registers
+    wire crossbar_clk;
+
+    ahm_clock_gate u_crossbar_gate (
+        .clk         (clk),
+        .enable      (beat_valid),
+        .test_enable (scan_en),
+        .gated_clk   (crossbar_clk)
+    );
+
+    always @(posedge crossbar_clk) begin
+        for (slot = 0; slot < 8; slot = slot + 1) begin
+            slice_i[12*slot +: 12] <= picked[30*slot +: 12];
+            slice_q[12*slot +: 12] <= picked[30*slot+12 +: 12];
+            slice_antenna[4*slot +: 4] <= picked[30*slot+24 +: 4];
+            slice_null[slot] <= picked[30*slot+28];
+            slice_clip[slot] <= picked[30*slot+29];
+        end
+        slice_ref <= beat_ref;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            slice_valid <= 8'd0;
+            slice_beat <= 1'b0;
+            slice_symbol_end <= 1'b0;
+            slice_slot_end <= 1'b0;
+            slice_epoch <= 2'd0;
+        end else begin
+            slice_valid <= beat_valid ? slot_valid : 8'd0;
+            slice_beat <= beat_valid;
+            slice_symbol_end <= beat_valid & beat_last;
+            slice_slot_end <= beat_valid & beat_user[64];
+            slice_epoch <= beat_epoch;
+        end
+    end
+
+    // TOP_DROP_COUNT, one cycle behind the slice lane registers
+    reg [3:0] placed;
+    integer   bit_index;
+
+    always @(*) begin
+        placed = 4'd0;
+        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin
+            placed = placed + {3'd0, slice_valid[bit_index]};
+        end
+    end
+
+    wire [3:0] dropped = 4'd8 - placed;
+    wire [8:0] drop_sum = {1'b0, drop_count} + {5'd0, dropped};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            drop_count <= 8'd0;
+        end else if (slice_beat) begin
+            drop_count <= drop_sum[8] ? 8'hFF : drop_sum[7:0];
+        end
+    end
+
+endmodule

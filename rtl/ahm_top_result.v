@@ -1,0 +1,65 @@
+// Result and alarm port registers, with a skid buffer on the result stream
+module ahm_top_result (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire [63:0] stats_tdata,
+    input  wire        stats_tvalid,
+    input  wire        stats_tlast,
+    output wire        stats_tready,
+    input  wire [63:0] stats_alarm,
+
+    output reg  [63:0] result_data,
+    output reg         result_valid,
+    output reg         result_last,
+    input  wire        result_ready,
+    output reg  [63:0] alarm
+);
+
+    reg        skid_valid;
+    reg [63:0] skid_data;
+    reg        skid_last;
+
+    wire output_free = !result_valid || result_ready;
+    wire output_load = output_free && (skid_valid || stats_tvalid);
+    wire skid_load = !output_free && !skid_valid && stats_tvalid;
+
+    assign stats_tready = !skid_valid;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            result_valid <= 1'b0;
+            result_last <= 1'b0;
+            skid_valid <= 1'b0;
+        end else begin
+            if (output_free) begin
+                result_valid <= skid_valid || stats_tvalid;
+                result_last <= skid_valid ? skid_last : (stats_tvalid && stats_tlast);
+                skid_valid <= 1'b0;
+            end else if (skid_load) begin
+                skid_valid <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (output_load) begin
+            result_data <= skid_valid ? skid_data : stats_tdata;
+        end
+        if (skid_load) begin
+            skid_data <= stats_tdata;
+            skid_last <= stats_tlast;
+        end
+    end
+
+    // The partition loads its alarm with its own last transfer, which comes
+    // at least one cycle before the port's, so the new vector is ready here.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            alarm <= 64'd0;
+        end else if (result_valid && result_ready && result_last) begin
+            alarm <= stats_alarm;
+        end
+    end
+
+endmodule
