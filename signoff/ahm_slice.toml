@@ -43,6 +43,10 @@ sdc = ["constraints/ahm_slice.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# metric macros of the statistics partition, which the bench runs around this partition
+[[macro]]
+name = "fakeram7_64x21"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }

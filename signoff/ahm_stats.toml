@@ -43,6 +43,10 @@ sdc = ["constraints/ahm_stats.shift.sdc"]
 [[macro]]
 name = "fakeram7_64x21"
 
+# bank macros of the slices, which the bench runs around this partition
+[[macro]]
+name = "fakeram_256x128"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
