@@ -2,8 +2,10 @@
 // finished slot, aborts a pass that has not reached its result stream, or
 // waits behind a stream in progress, where a later swap replaces it. Each
 // pass keeps the configuration given with its swap. Per page we count the
-// passes in a row whose readback did not complete; a slot that starts on a
-// page with two such passes is unclean, and its pass only cleans the page.
+// passes in a row that were aborted or dropped; a slot that starts on a page
+// with two such passes is unclean, and its pass only cleans the page. A pass
+// clears its page's count once it can no longer be aborted, which is when
+// its stream starts or, for an unclean pass, when its readback is done.
 module ahm_stats_pass (
     input  wire         clk,
     input  wire         rst_n,
@@ -89,11 +91,10 @@ module ahm_stats_pass (
 
     // the lanes clear their done flags at the end of the first cycle of a pass
     wire all_done = (&lanes_done) && !pass_start;
-    wire readback_complete = (state == STATE_READ) && all_done;
     wire abort_running = swap && ((state == STATE_READ) || (state == STATE_MEDIAN));
-    wire abort_incomplete = swap && (state == STATE_READ) && !all_done;
     wire drop_waiting = swap && waiting;
-    wire unclean_end = !swap && readback_complete && pass_unclean;
+    wire unclean_end = !swap && (state == STATE_READ) && all_done && pass_unclean;
+    wire stream_begins = !swap && (state == STATE_MEDIAN) && median_done;
     wire overrun = abort_running || drop_waiting || unclean_end;
 
     // epoch alias guard
@@ -101,20 +102,21 @@ module ahm_stats_pass (
     reg  [1:0]  alias_count1;
     reg         slot_unclean;
 
-    wire        increment_page = abort_incomplete ? pass_epoch[0] : waiting_epoch[0];
-    wire        increment = abort_incomplete || drop_waiting;
+    wire        clear = unclean_end || stream_begins;
+    wire        increment_page = abort_running ? pass_epoch[0] : waiting_epoch[0];
+    wire        increment = abort_running || drop_waiting;
     reg  [1:0]  alias_next0;
     reg  [1:0]  alias_next1;
 
     always @* begin
         alias_next0 = alias_count0;
         alias_next1 = alias_count1;
-        if (readback_complete && !pass_epoch[0]) begin
+        if (clear && !pass_epoch[0]) begin
             alias_next0 = 2'd0;
         end else if (increment && !increment_page && (alias_count0 != 2'd2)) begin
             alias_next0 = alias_count0 + 2'd1;
         end
-        if (readback_complete && pass_epoch[0]) begin
+        if (clear && pass_epoch[0]) begin
             alias_next1 = 2'd0;
         end else if (increment && increment_page && (alias_count1 != 2'd2)) begin
             alias_next1 = alias_count1 + 2'd1;
@@ -190,7 +192,7 @@ module ahm_stats_pass (
                         end
                     end
                     STATE_MEDIAN: begin
-                        if (median_done) begin
+                        if (stream_begins) begin
                             state <= STATE_STREAM;
                             stream_start <= 1'b1;
                         end
