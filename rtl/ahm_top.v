@@ -451,6 +451,7 @@ module ahm_top (
     ahm_top_result u_result (
         .clk          (clk),
         .rst_n        (east_rst_n),
+        .scan_en      (scan_en),
         .stats_tdata  (stats_tdata),
         .stats_tvalid (stats_tvalid),
         .stats_tlast  (stats_tlast),

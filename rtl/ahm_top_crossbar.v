@@ -40,55 +40,84 @@ module ahm_top_crossbar (
         end
     endgenerate
 
-    // Slice lane k of slice s is output slot 2s+k. Bit 8*slot+lane of
-    // slot_select picks the top lane that feeds that slot.
-    wire [63:0] slot_select;
+    // Slice lane k of slice s is output slot 2s+k. Lanes 0-3 and 4-7 are
+    // resolved apart, each to its first and second sample of the slice, and
+    // the count in lanes 0-3 then picks among them. This keeps the wide
+    // selects off the end of the priority logic.
+    reg [239:0] picked;
+    reg [7:0]   slot_valid;
     genvar      slice_index;
 
     generate
         for (slice_index = 0; slice_index < 4; slice_index = slice_index + 1) begin : g_select
             localparam [1:0] SLICE = slice_index;
-            reg [7:0] first;
-            reg [7:0] second;
-            reg       seen_one;
-            reg       seen_two;
-            integer   lane;
+            reg [7:0]  match;
+            reg [7:0]  first;
+            reg [7:0]  second;
+            reg [29:0] first_low;
+            reg [29:0] second_low;
+            reg [29:0] first_high;
+            reg [29:0] second_high;
+            reg        any_low;
+            reg        two_low;
+            reg        any_high;
+            reg        two_high;
+            reg        seen_one;
+            reg        seen_two;
+            integer    lane;
+            integer    half;
 
+            // first and second match within each half
             always @(*) begin
-                first = 8'd0;
-                second = 8'd0;
-                seen_one = 1'b0;
-                seen_two = 1'b0;
                 for (lane = 0; lane < 8; lane = lane + 1) begin
-                    if (beat_user[8*lane+4 +: 2] == SLICE) begin
-                        first[lane] = !seen_one;
-                        second[lane] = seen_one && !seen_two;
-                        seen_two = seen_one;
-                        seen_one = 1'b1;
+                    match[lane] = (beat_user[8*lane+4 +: 2] == SLICE);
+                end
+                for (half = 0; half < 2; half = half + 1) begin
+                    seen_one = 1'b0;
+                    seen_two = 1'b0;
+                    for (lane = 4 * half; lane < 4 * half + 4; lane = lane + 1) begin
+                        first[lane] = match[lane] & !seen_one;
+                        second[lane] = match[lane] & seen_one & !seen_two;
+                        seen_two = seen_two | (seen_one & match[lane]);
+                        seen_one = seen_one | match[lane];
                     end
                 end
             end
 
-            assign slot_select[16*slice_index +: 8] = first;
-            assign slot_select[16*slice_index+8 +: 8] = second;
+            always @(*) begin
+                first_low = 30'd0;
+                second_low = 30'd0;
+                first_high = 30'd0;
+                second_high = 30'd0;
+                for (lane = 0; lane < 4; lane = lane + 1) begin
+                    first_low = first_low | ({30{first[lane]}} & sample[30*lane +: 30]);
+                    second_low = second_low | ({30{second[lane]}} & sample[30*lane +: 30]);
+                    first_high = first_high | ({30{first[lane+4]}} & sample[30*lane+120 +: 30]);
+                    second_high = second_high | ({30{second[lane+4]}} & sample[30*lane+120 +: 30]);
+                end
+                any_low = |match[3:0];
+                two_low = |second[3:0];
+                any_high = |match[7:4];
+                two_high = |second[7:4];
+            end
+
+            // combine the halves
+            always @(*) begin
+                picked[60*slice_index +: 30] = any_low ? first_low : first_high;
+                if (two_low) begin
+                    picked[60*slice_index+30 +: 30] = second_low;
+                end else if (any_low) begin
+                    picked[60*slice_index+30 +: 30] = first_high;
+                end else begin
+                    picked[60*slice_index+30 +: 30] = second_high;
+                end
+                slot_valid[2*slice_index] = any_low | any_high;
+                slot_valid[2*slice_index+1] = two_low | (any_low & any_high) | two_high;
+            end
         end
     endgenerate
 
-    // AND-OR selection
-    reg [239:0] picked;
-    reg [7:0]   slot_valid;
-    integer     slot;
-    integer     lane;
-
-    always @(*) begin
-        picked = 240'd0;
-        for (slot = 0; slot < 8; slot = slot + 1) begin
-            for (lane = 0; lane < 8; lane = lane + 1) begin
-                picked[30*slot +: 30] = picked[30*slot +: 30] | ({30{slot_select[8*slot+lane]}} & sample[30*lane +: 30]);
-            end
-            slot_valid[slot] = |slot_select[8*slot +: 8];
-        end
-    end
+    integer slot;
 
     // slice lane registers
     wire crossbar_clk;

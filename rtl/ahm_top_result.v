@@ -2,6 +2,7 @@
 module ahm_top_result (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire [63:0] stats_tdata,
     input  wire        stats_tvalid,
@@ -42,22 +43,49 @@ module ahm_top_result (
         end
     end
 
-    always @(posedge clk) begin
-        if (output_load) begin
-            result_data <= skid_valid ? skid_data : stats_tdata;
-        end
-        if (skid_load) begin
-            skid_data <= stats_tdata;
-            skid_last <= stats_tlast;
-        end
+    // The wide groups load through clock gates, so that res_tready, which
+    // arrives late, drives three gate enables instead of some 200 muxes.
+    wire output_clk;
+    wire skid_clk;
+    wire alarm_clk;
+    wire alarm_load = result_valid && result_ready && result_last;
+
+    ahm_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (output_load),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    ahm_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (skid_load),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
+    ahm_clock_gate u_alarm_gate (
+        .clk         (clk),
+        .enable      (alarm_load || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (alarm_clk)
+    );
+
+    always @(posedge output_clk) begin
+        result_data <= skid_valid ? skid_data : stats_tdata;
+    end
+
+    always @(posedge skid_clk) begin
+        skid_data <= stats_tdata;
+        skid_last <= stats_tlast;
     end
 
     // The partition loads its alarm with its own last transfer, which comes
     // at least one cycle before the port's, so the new vector is ready here.
-    always @(posedge clk) begin
+    always @(posedge alarm_clk) begin
         if (!rst_n) begin
             alarm <= 64'd0;
-        end else if (result_valid && result_ready && result_last) begin
+        end else begin
             alarm <= stats_alarm;
         end
     end
