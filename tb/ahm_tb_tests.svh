@@ -249,8 +249,13 @@
     reset_all();
     lane_density_permille = 800;
 
-    // row 0 of the panel overdriven, row 7 flagged without saturation
+    // row 0 of the panel overdriven, row 7 flagged without saturation, and
+    // antenna 45 silent, so that its power metrics clamp at zero
     for (int a = 0; a < 8; a++) stim.gain[a] = 2400;
+    stim.gain[45] = 0;
+    stim.noise[45] = 0;
+    stim.dc_i[45] = 0;
+    stim.dc_q[45] = 0;
     stim.clip_permille = 0;
     send_symbol(order, 12);
     send_corner_re(order, 0);
@@ -263,12 +268,12 @@
     order = stim.legal_order();
     send_re(order, 0);
     flush_lanes();
-    ring_write(0, 1, 1);
+    ring_write(0, 1, 0);
     commit_config();
     send_slot(order, 10);
     wait_pass();
 
-    // With a subband width of 1, subband 31 takes 4169 of the first
+    // With a subband width of 0, read as 1, subband 31 takes 4169 of the first
     // symbol's 4200 REs, about half of them null, and stops at 2047 of each.
     // The second symbol starts again at subband 0.
     stim.null_period = 2;
@@ -333,12 +338,17 @@
     end
     check_status();
 
-    // counters saturate: six crossbar drops a beat, then one drop per
-    // slice a beat, with the kept antennas eight beats apart
+    // Counters saturate. Alternating identity and swapped REs give eight
+    // hazards per slice and pair, then six crossbar drops a beat, then one
+    // drop per slice a beat, with the kept antennas eight beats apart.
+    for (int k = 0; k < 40; k++) begin
+      send_re(order, 2 * k, 0, 0, 1);
+      send_re(stimulus::swapped_order(), 2 * k + 1, 0, 0, 1);
+    end
     for (int k = 0; k < 43; k++) begin
       int x = k & 7;
       antennas = '{x, x + 8, x ^ 2, x ^ 4, x ^ 6, (x ^ 2) + 8, (x ^ 4) + 8, (x ^ 6) + 8};
-      send_beat(stim.random_beat(antennas), 0);
+      send_beat(stim.random_beat(antennas), (k == 0) ? 6 : 0);
     end
     for (int k = 0; k < 255; k++) begin
       int x = k & 7;
@@ -354,5 +364,8 @@
     gap_pattern.delete();
     wait_pass();
     expect_results(2);
+    for (int s = 0; s < SLICES; s++)
+      if (model.hazard_count[s] < 255 || model.drop_count[s] < 255 || model.top_drop_count < 255)
+        fail($sformatf("counters of slice %0d do not reach saturation in the model", s));
     check_status();
   endtask
