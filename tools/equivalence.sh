@@ -1,6 +1,5 @@
 #!/bin/bash
-# Proves the netlist of a stage equal to the RTL with eqcheck.
-# Usage: tools/equivalence.sh STAGE (from the repository root, with make's environment)
+# Equivalence of a stage's netlist with the RTL, run by make with the stage's name
 set -euo pipefail
 stage=$1
 
