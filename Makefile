@@ -1,8 +1,4 @@
-# Quemado-AHM implementation flow
-#
-#   make synth|floorplan|place|cts|route|final LEVEL=ahm_slice
-#   make ci-place LEVEL=ahm_slice      flow through placement, its checks and the equivalence proof
-#   make signoff                       every level from a clean build, then the sign-off command
+# Quemado-AHM implementation flow, one level at a time (LEVEL=ahm_slice, ahm_stats or ahm_top)
 
 LEVEL ?= ahm_slice
 THREADS ?= 8

@@ -1,6 +1,4 @@
-# Views of a placed partition for the top: its LEF and one timing view per
-# session, since a session with several corners gives every view the slow
-# clock-to-output.
+# Views of a partition for the top
 
 source $::env(FLOW_LIB)/report.tcl
 set level $::env(LEVEL)
@@ -13,6 +11,8 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
+# One corner a session, since a session with several gives every view the
+# slow corner's clock-to-output, which hides hold misses at the top.
 set name [string toupper $corner]
 foreach lib [concat $::env(LIBS_$name) $::env(MACRO_LIBS_$name)] {
     read_liberty $lib

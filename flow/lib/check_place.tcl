@@ -1,6 +1,4 @@
-# Placement checks for CI: constraints that match nothing, unconstrained
-# endpoints, illegal macros and unconnected supply pins. Ends with an error on
-# the first group that fails, after printing all of them.
+# Placement checks for CI
 
 source $::env(FLOW_LIB)/common.tcl
 source $::env(FLOW_LIB)/macros.tcl

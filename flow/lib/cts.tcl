@@ -1,4 +1,4 @@
-# Clock tree stage: tree, port budgets against it, setup and hold repair
+# Clock tree stage
 
 source $::env(FLOW_LIB)/common.tcl
 

@@ -1,4 +1,4 @@
-# Final stage: the routed database as sign-off and the top read it
+# Final stage
 
 source $::env(FLOW_LIB)/common.tcl
 

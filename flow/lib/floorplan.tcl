@@ -1,4 +1,4 @@
-# Floorplan stage: outline, macros, pins, taps, power grid and scan flops
+# Floorplan stage
 
 source $::env(FLOW_LIB)/common.tcl
 source $::env(FLOW_LIB)/macros.tcl

@@ -1,8 +1,4 @@
-# Floorplan helpers: outline, macros and blockages
-
-proc um {value} {
-    expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
-}
+# Floorplan helpers
 
 proc microns {value} {
     expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
@@ -86,11 +82,6 @@ proc place_macro_at {inst x y orientation} {
     set y [expr {[microns [$core yMin]] + $y}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
-}
-
-proc core_box {} {
-    set core [[ord::get_db_block] getCoreArea]
-    list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]
 }
 
 proc die_box {} {

@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, the level's straps, supply pins on the top strap layer
+# Power grid
 
 proc build_power_grid {} {
     global power_straps supply_pin_layer macro_grid_layers

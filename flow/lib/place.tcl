@@ -1,4 +1,4 @@
-# Placement stage: global placement, scan stitching, repair, detailed placement
+# Placement stage
 
 source $::env(FLOW_LIB)/common.tcl
 source $::env(FLOW_LIB)/scan.tcl

@@ -1,4 +1,4 @@
-# Netlist of a stage for the equivalence proof: scan outputs taken off, taps left out
+# Netlist of a stage for the equivalence proof
 
 source $::env(FLOW_LIB)/common.tcl
 

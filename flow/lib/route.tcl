@@ -1,4 +1,4 @@
-# Routing stage: global route, repair on its wires, detailed route, fill
+# Routing stage
 
 source $::env(FLOW_LIB)/common.tcl
 

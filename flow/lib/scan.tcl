@@ -1,5 +1,4 @@
-# Scan insertion by odb: flop swap after the floorplan, stitching by location
-# after the first global placement
+# Scan insertion by odb
 
 # The kit's scan flop SDFHxN stores D (or SI under SE) and drives only QN, as
 # DFFHQNxN does, so a swap keeps the function. A chain inverts at every flop.
