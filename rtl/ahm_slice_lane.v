@@ -1,6 +1,7 @@
-// One lane of sample arithmetic. Cycle 4 forms partial products against the
-// split halves of one operand, and cycle 5 adds them into power, the complex
-// square and the product with the conjugate reference.
+// One lane of sample arithmetic. Cycle 4 multiplies against the split halves
+// of one operand, adding the two reference products of each cross term as it
+// goes, and cycle 5 joins the halves into power, the complex square and the
+// product with the conjugate reference.
 module ahm_slice_lane (
     input  wire         clk,
     input  wire         rst_n,
