@@ -47,4 +47,9 @@ The first run of this check also failed on a real input: the M5 straps ran
 out to the die's edge and left supply pins on M5 there. Only the top strap
 layer now reaches the pins.
 
-The equivalence proof was not run on a bad netlist here.
+Equivalence
+-----------
+
+In a copy of the proof's folder, one ``AND2x2`` of the placed netlist was
+changed to an ``OR2x2``. The proof then ended with
+``Verdict: NOT-EQUIVALENT (exit 1)``, which the script reports as a failure.
