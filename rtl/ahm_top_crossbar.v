@@ -40,10 +40,11 @@ module ahm_top_crossbar (
         end
     endgenerate
 
-    // Slice lane k of slice s is output slot 2s+k. Lanes 0-3 and 4-7 are
-    // resolved apart, each to its first and second sample of the slice, and
-    // the count in lanes 0-3 then picks among them. This keeps the wide
-    // selects off the end of the priority logic.
+    // Slice lane k of slice s is output slot 2s+k. Each half of the lanes
+    // (0-3, 4-7) is resolved by priority mux chains steered straight by the
+    // decoded match bits, which keeps prefix logic off the wide selects:
+    // from_lane[i] is the first sample of the slice among lanes i to 3 of the
+    // half. The count in lanes 0-3 then picks among the halves' results.
     reg [239:0] picked;
     reg [7:0]   slot_valid;
     genvar      slice_index;
@@ -51,63 +52,59 @@ module ahm_top_crossbar (
     generate
         for (slice_index = 0; slice_index < 4; slice_index = slice_index + 1) begin : g_select
             localparam [1:0] SLICE = slice_index;
-            reg [7:0]  match;
-            reg [7:0]  first;
-            reg [7:0]  second;
-            reg [29:0] first_low;
-            reg [29:0] second_low;
-            reg [29:0] first_high;
-            reg [29:0] second_high;
-            reg        any_low;
-            reg        two_low;
-            reg        any_high;
-            reg        two_high;
-            reg        seen_one;
-            reg        seen_two;
-            integer    lane;
-            integer    half;
+            reg [7:0]   match;
+            reg [119:0] from_lane_low;
+            reg [119:0] from_lane_high;
+            reg [29:0]  second_low;
+            reg [29:0]  second_high;
+            reg         any_low;
+            reg         two_low;
+            reg         any_high;
+            reg         two_high;
+            integer     lane;
 
-            // first and second match within each half
             always @(*) begin
                 for (lane = 0; lane < 8; lane = lane + 1) begin
                     match[lane] = (beat_user[8*lane+4 +: 2] == SLICE);
                 end
-                for (half = 0; half < 2; half = half + 1) begin
-                    seen_one = 1'b0;
-                    seen_two = 1'b0;
-                    for (lane = 4 * half; lane < 4 * half + 4; lane = lane + 1) begin
-                        first[lane] = match[lane] & !seen_one;
-                        second[lane] = match[lane] & seen_one & !seen_two;
-                        seen_two = seen_two | (seen_one & match[lane]);
-                        seen_one = seen_one | match[lane];
-                    end
-                end
-            end
 
-            always @(*) begin
-                first_low = 30'd0;
-                second_low = 30'd0;
-                first_high = 30'd0;
-                second_high = 30'd0;
-                for (lane = 0; lane < 4; lane = lane + 1) begin
-                    first_low = first_low | ({30{first[lane]}} & sample[30*lane +: 30]);
-                    second_low = second_low | ({30{second[lane]}} & sample[30*lane +: 30]);
-                    first_high = first_high | ({30{first[lane+4]}} & sample[30*lane+120 +: 30]);
-                    second_high = second_high | ({30{second[lane+4]}} & sample[30*lane+120 +: 30]);
+                // first sample from lane i of the half onwards
+                from_lane_low[90 +: 30] = sample[90 +: 30];
+                from_lane_high[90 +: 30] = sample[210 +: 30];
+                for (lane = 2; lane >= 0; lane = lane - 1) begin
+                    from_lane_low[30*lane +: 30] = match[lane] ? sample[30*lane +: 30] : from_lane_low[30*lane+30 +: 30];
+                    from_lane_high[30*lane +: 30] = match[lane+4] ? sample[30*lane+120 +: 30] : from_lane_high[30*lane+30 +: 30];
                 end
+
+                // second sample of each half
+                if (match[0]) begin
+                    second_low = from_lane_low[30 +: 30];
+                end else if (match[1]) begin
+                    second_low = from_lane_low[60 +: 30];
+                end else begin
+                    second_low = sample[90 +: 30];
+                end
+                if (match[4]) begin
+                    second_high = from_lane_high[30 +: 30];
+                end else if (match[5]) begin
+                    second_high = from_lane_high[60 +: 30];
+                end else begin
+                    second_high = sample[210 +: 30];
+                end
+
                 any_low = |match[3:0];
-                two_low = |second[3:0];
                 any_high = |match[7:4];
-                two_high = |second[7:4];
+                two_low = (match[0] & |match[3:1]) | (match[1] & |match[3:2]) | (match[2] & match[3]);
+                two_high = (match[4] & |match[7:5]) | (match[5] & |match[7:6]) | (match[6] & match[7]);
             end
 
             // combine the halves
             always @(*) begin
-                picked[60*slice_index +: 30] = any_low ? first_low : first_high;
+                picked[60*slice_index +: 30] = any_low ? from_lane_low[29:0] : from_lane_high[29:0];
                 if (two_low) begin
                     picked[60*slice_index+30 +: 30] = second_low;
                 end else if (any_low) begin
-                    picked[60*slice_index+30 +: 30] = first_high;
+                    picked[60*slice_index+30 +: 30] = from_lane_high[29:0];
                 end else begin
                     picked[60*slice_index+30 +: 30] = second_high;
                 end
