@@ -213,7 +213,7 @@ module ahm_tb;
     else if (lane_ready_seen) fail("lane_tready fell after it had risen");
 
   function automatic bit lane_idle();
-    return lane_queue.size() == 0 && !lane_pending;
+    return lane_queue.size() == 0 && !lane_pending && !lane_tvalid;
   endfunction
 
   // Reference model, run at both read phases. A stream whose outcome
