@@ -165,6 +165,13 @@ address    7:0      register number within the node
 data       7:0      write data, or ignored on a read
 ========== ======== ======================================================
 
+A header whose bits 5:3 are not zero, or which names node 6 or 7, starts a
+frame for no node, which passes unchanged. Any write to ``COMMIT`` starts a
+commit, whatever its data, and a write to ``COMMIT`` while one is in progress
+starts one more after it. ``METRIC_MASK`` bits 7:5 read as zero. After
+``ring_rst_n`` rises, bytes sampled on the first two rising edges of
+``ring_clk`` are lost.
+
 A node recognizes a header only between frames. A write frame addressed to
 the node updates the register when its data byte passes and leaves the frame
 unchanged. A read frame addressed to the node leaves with the register's value

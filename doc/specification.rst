@@ -416,8 +416,10 @@ reset. The alarm vector
 changes once per pass, in the cycle after the word with ``res_tlast`` is
 transferred.
 
-The pass length is counted from the swap to the cycle in which the last
-result word is first offered, and is kept in ``PASS_CYCLES`` (saturating at
+The pass length is counted from the cycle in which ``cfg_swap`` reaches the
+partition (four cycles after the slot-end beat enters the port registers) to
+the cycle in which the last result word is first offered at the partition,
+and is kept in ``PASS_CYCLES`` (saturating at
 65535).
 
 Pass length
