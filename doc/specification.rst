@@ -481,8 +481,10 @@ configuration at the next swap, so a slot is measured under one
 configuration; the finished slot's configuration goes with ``cfg_swap`` to
 the statistics pass. The swap takes the committed registers as they were
 before that cycle's copy, so a commit copied in the cycle of a swap is applied
-at the following swap. A write to registers 1 to 5 of node 0 while
-``COMMIT`` bit 0 reads 1 changes nothing.
+at the following swap. A commit copies the shadow registers into a transfer
+register that stays still while the handshake runs, so the shadow registers
+can be written at any time, and a write made during a commit goes to the
+core with the next one.
 
 After core reset the first copy the core makes, whatever started it, loads
 both the committed and the working configuration and satisfies the refresh
