@@ -78,6 +78,12 @@ proc save_stage {stage} {
     write_verilog $::build/$stage.v
 }
 
+# Hold repair may use the kit's delay cells, which the bar on thin cells holds
+# back everywhere else. With them the slice took half as many hold cells.
+proc free_delay_cells {} {
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
+
 proc routing_layers {} {
     global min_routing_layer top_routing_layer min_clock_layer
     set_routing_layers -signal $min_routing_layer-$top_routing_layer \

@@ -14,6 +14,8 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+free_delay_cells
+
 estimate_parasitics -placement
 repair_clock_nets
 repair_design

@@ -6,6 +6,8 @@ load_stage cts
 routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$top_routing_layer $routing_adjustment
 
+free_delay_cells
+
 global_route -congestion_report_file $build/reports/route.congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
