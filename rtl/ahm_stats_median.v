@@ -1,7 +1,8 @@
 // Median engine: for each antenna and metric, finds the median and the median
 // absolute deviation of the nine values of the antenna's clamped 3x3 window
-// and sets the outlier flag. The nine values are read from the metric macros
-// into a window register. COMPARATORS compare units order all 36 pairs of the
+// and sets the outlier flag. The nine values of the next window are read from
+// the metric macros while the current one is worked on, and are taken into
+// the window register in one cycle. COMPARATORS compare units order all 36 pairs of the
 // window over several steps; the fifth smallest value is the one with at most
 // four values below it and at least four others at or below it. The same units
 // then turn the window into distances from the median, and a second round of
@@ -38,7 +39,7 @@ module ahm_stats_median #(
     localparam DISTANCE_STEPS = (9 + COMPARATORS - 1) / COMPARATORS;
 
     localparam PHASE_IDLE = 3'd0;
-    localparam PHASE_READ = 3'd1;
+    localparam PHASE_WAIT = 3'd1;
     localparam PHASE_PAIRS = 3'd2;
     localparam PHASE_COUNT = 3'd3;
     localparam PHASE_SELECT = 3'd4;
@@ -93,25 +94,38 @@ module ahm_stats_median #(
         end
     endfunction
 
-    // sequence state
+    // work on the current window
     reg  [2:0]  phase;
     reg         deviation_round;
     reg  [2:0]  step;
     reg  [5:0]  antenna;
     reg  [2:0]  metric;
-    reg  [3:0]  issue_count;
-    reg  [1:0]  issue_row;
-    reg  [1:0]  issue_column;
-    reg  [3:0]  return_count;
     reg  [3:0]  flags;
 
     wire [31:0] step_number = {29'd0, step};
 
-    // window around the antenna, centre clamped to rows and columns 1 to 6
+    // next window, read ahead
+    reg         fetching;
+    reg         next_full;
+    reg  [5:0]  fetch_antenna;
+    reg  [2:0]  fetch_metric;
+    reg  [3:0]  issue_count;
+    reg  [1:0]  issue_row;
+    reg  [1:0]  issue_column;
+    reg  [3:0]  return_count;
+
+    // Window centre clamped to rows and columns 1 to 6; the antenna's own
+    // place in the window moves off the centre at the panel edges.
+    wire [2:0]  fetch_row = fetch_antenna[5:3];
+    wire [2:0]  fetch_column = fetch_antenna[2:0];
+    wire [2:0]  centre_row = (fetch_row == 3'd0) ? 3'd1 : ((fetch_row == 3'd7) ? 3'd6 : fetch_row);
+    wire [2:0]  centre_column = (fetch_column == 3'd0) ? 3'd1 : ((fetch_column == 3'd7) ? 3'd6 : fetch_column);
+    wire [1:0]  fetch_own_row = (fetch_row == 3'd0) ? 2'd0 : ((fetch_row == 3'd7) ? 2'd2 : 2'd1);
+    wire [1:0]  fetch_own_column = (fetch_column == 3'd0) ? 2'd0 : ((fetch_column == 3'd7) ? 2'd2 : 2'd1);
+    wire [3:0]  fetch_own_index = {fetch_own_row, 1'b0} + {2'd0, fetch_own_row} + {2'd0, fetch_own_column};
+
     wire [2:0]  row = antenna[5:3];
     wire [2:0]  column = antenna[2:0];
-    wire [2:0]  centre_row = (row == 3'd0) ? 3'd1 : ((row == 3'd7) ? 3'd6 : row);
-    wire [2:0]  centre_column = (column == 3'd0) ? 3'd1 : ((column == 3'd7) ? 3'd6 : column);
     wire [1:0]  own_row = (row == 3'd0) ? 2'd0 : ((row == 3'd7) ? 2'd2 : 2'd1);
     wire [1:0]  own_column = (column == 3'd0) ? 2'd0 : ((column == 3'd7) ? 2'd2 : 2'd1);
     wire [3:0]  own_index = {own_row, 1'b0} + {2'd0, own_row} + {2'd0, own_column};
@@ -119,13 +133,13 @@ module ahm_stats_median #(
     wire [2:0]  read_row = centre_row - 3'd1 + {1'b0, issue_row};
     wire [2:0]  read_column = centre_column - 3'd1 + {1'b0, issue_column};
 
-    assign read_valid = (phase == PHASE_READ) && (issue_count != 4'd9);
-    assign read_macro = metric[2:1];
+    assign read_valid = fetching && !next_full && (issue_count != 4'd9);
+    assign read_macro = fetch_metric[2:1];
     assign read_address = {read_row, read_column};
 
     // returning values
     wire        macro_done = (read_macro == 2'd0) ? read_done[0] : ((read_macro == 2'd1) ? read_done[1] : read_done[2]);
-    wire        return_valid = (phase == PHASE_READ) && macro_done;
+    wire        return_valid = fetching && !next_full && macro_done;
     reg  [19:0] return_word;
 
     always @* begin
@@ -136,7 +150,25 @@ module ahm_stats_median #(
         endcase
     end
 
-    wire [9:0]  return_value = metric[0] ? return_word[19:10] : return_word[9:0];
+    wire [9:0]  return_value = fetch_metric[0] ? return_word[19:10] : return_word[9:0];
+
+    reg  [89:0] next_window;
+    reg         next_own_valid;
+    reg  [9:0]  next_own_metric4;
+
+    always @(posedge clk) begin
+        if (return_valid) begin
+            next_window <= {return_value, next_window[89:10]};
+        end
+        if (return_valid && (return_count == fetch_own_index) && (fetch_metric == 3'd4)) begin
+            next_own_valid <= read_valid_bit;
+            next_own_metric4 <= read_metric4;
+        end
+    end
+
+    // the next window is taken when the current one is finished
+    wire        last_item = (antenna == 6'd63) && (metric == 3'd4);
+    wire        take = next_full && ((phase == PHASE_WAIT) || ((phase == PHASE_FLAG) && !last_item));
 
     // window values, later their distances from the median
     reg  [89:0] window;
@@ -249,8 +281,8 @@ module ahm_stats_median #(
     integer item;
 
     always @(posedge clk) begin
-        if (return_valid) begin
-            window <= {return_value, window[89:10]};
+        if (take) begin
+            window <= next_window;
         end else if (phase == PHASE_DISTANCE) begin
             for (item = 0; item < 9; item = item + 1) begin
                 if (step_number == item / COMPARATORS) begin
@@ -261,9 +293,9 @@ module ahm_stats_median #(
     end
 
     always @(posedge clk) begin
-        if (return_valid && (return_count == own_index) && (metric == 3'd4)) begin
-            own_valid <= read_valid_bit;
-            own_metric4 <= read_metric4;
+        if (take) begin
+            own_valid <= next_own_valid;
+            own_metric4 <= next_own_metric4;
         end
     end
 
@@ -278,21 +310,72 @@ module ahm_stats_median #(
     end
 
     // The flag test d > (mult * mad >> 2) + floor is done as
-    // 4 * d > mult * mad + 4 * floor, which is the same for integers.
-    reg  [17:0] product;
+    // 4 * d > mult * mad + 4 * floor, which is the same for integers. The
+    // product is formed from two 4-bit halves of the multiple.
+    reg  [13:0] product_low;
+    reg  [13:0] product_high;
     reg  [9:0]  own_distance;
 
     always @(posedge clk) begin
         if (phase == PHASE_PRODUCT) begin
-            product <= outlier_mult * deviation;
+            product_low <= outlier_mult[3:0] * deviation;
+            product_high <= outlier_mult[7:4] * deviation;
             own_distance <= window[10*own_index +: 10];
         end
     end
 
-    wire [18:0] threshold = {1'b0, product} + {9'd0, outlier_floor, 2'd0};
+    wire [18:0] threshold = {5'd0, product_low} + {1'b0, product_high, 4'd0} + {9'd0, outlier_floor, 2'd0};
     wire        outlier = ({7'd0, own_distance, 2'd0} > threshold);
 
-    // sequence
+    // reading ahead
+    always @(posedge clk) begin
+        if (!rst_n || pass_start) begin
+            fetching <= 1'b0;
+            next_full <= 1'b0;
+        end else if (start) begin
+            fetching <= 1'b1;
+            next_full <= 1'b0;
+            fetch_antenna <= 6'd0;
+            fetch_metric <= 3'd0;
+            issue_count <= 4'd0;
+            issue_row <= 2'd0;
+            issue_column <= 2'd0;
+            return_count <= 4'd0;
+        end else if (take) begin
+            next_full <= 1'b0;
+            issue_count <= 4'd0;
+            issue_row <= 2'd0;
+            issue_column <= 2'd0;
+            return_count <= 4'd0;
+            if (fetch_metric == 3'd4) begin
+                fetch_metric <= 3'd0;
+                fetch_antenna <= fetch_antenna + 6'd1;
+                if (fetch_antenna == 6'd63) begin
+                    fetching <= 1'b0;
+                end
+            end else begin
+                fetch_metric <= fetch_metric + 3'd1;
+            end
+        end else begin
+            if (read_valid) begin
+                issue_count <= issue_count + 4'd1;
+                if (issue_column == 2'd2) begin
+                    issue_column <= 2'd0;
+                    issue_row <= issue_row + 2'd1;
+                end else begin
+                    issue_column <= issue_column + 2'd1;
+                end
+            end
+            if (return_valid) begin
+                return_count <= return_count + 4'd1;
+                if (return_count == 4'd8) begin
+                    next_full <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // work sequence
     always @(posedge clk) begin
         if (!rst_n || pass_start) begin
             phase <= PHASE_IDLE;
@@ -301,35 +384,21 @@ module ahm_stats_median #(
         end else begin
             done <= 1'b0;
             flag_write <= 1'b0;
+            if (take) begin
+                antenna <= fetch_antenna;
+                metric <= fetch_metric;
+                deviation_round <= 1'b0;
+                step <= 3'd0;
+            end
             case (phase)
                 PHASE_IDLE: begin
                     if (start) begin
-                        phase <= PHASE_READ;
-                        antenna <= 6'd0;
-                        metric <= 3'd0;
-                        issue_count <= 4'd0;
-                        issue_row <= 2'd0;
-                        issue_column <= 2'd0;
-                        return_count <= 4'd0;
+                        phase <= PHASE_WAIT;
                     end
                 end
-                PHASE_READ: begin
-                    if (read_valid) begin
-                        issue_count <= issue_count + 4'd1;
-                        if (issue_column == 2'd2) begin
-                            issue_column <= 2'd0;
-                            issue_row <= issue_row + 2'd1;
-                        end else begin
-                            issue_column <= issue_column + 2'd1;
-                        end
-                    end
-                    if (return_valid) begin
-                        return_count <= return_count + 4'd1;
-                        if (return_count == 4'd8) begin
-                            phase <= PHASE_PAIRS;
-                            deviation_round <= 1'b0;
-                            step <= 3'd0;
-                        end
+                PHASE_WAIT: begin
+                    if (take) begin
+                        phase <= PHASE_PAIRS;
                     end
                 end
                 PHASE_PAIRS: begin
@@ -361,26 +430,20 @@ module ahm_stats_median #(
                     phase <= PHASE_FLAG;
                 end
                 default: begin
-                    issue_count <= 4'd0;
-                    issue_row <= 2'd0;
-                    issue_column <= 2'd0;
-                    return_count <= 4'd0;
                     if (metric == 3'd4) begin
                         flag_write <= 1'b1;
                         flag_address <= antenna;
                         flag_data <= {own_valid, 5'd0, outlier, flags, own_metric4};
-                        metric <= 3'd0;
-                        antenna <= antenna + 6'd1;
-                        if (antenna == 6'd63) begin
-                            phase <= PHASE_IDLE;
-                            done <= 1'b1;
-                        end else begin
-                            phase <= PHASE_READ;
-                        end
                     end else begin
                         flags[metric[1:0]] <= outlier;
-                        metric <= metric + 3'd1;
-                        phase <= PHASE_READ;
+                    end
+                    if (last_item) begin
+                        phase <= PHASE_IDLE;
+                        done <= 1'b1;
+                    end else if (take) begin
+                        phase <= PHASE_PAIRS;
+                    end else begin
+                        phase <= PHASE_WAIT;
                     end
                 end
             endcase

@@ -259,7 +259,7 @@ module ahm_stats_pass (
                 stat_overrun_count <= stat_overrun_count + 8'd1;
             end
             if (stream_last_offered) begin
-                stat_pass_cycles <= cycles_plus_one(pass_cycles);
+                stat_pass_cycles <= pass_cycles;
             end
             stat_busy <= (state != STATE_IDLE) || waiting;
             clock_enable <= (state != STATE_IDLE);

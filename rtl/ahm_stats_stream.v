@@ -37,6 +37,7 @@ module ahm_stats_stream (
     reg  [6:0]  next_read;
     reg         in_flight;
     reg         held;
+    reg         last_seen;
 
     wire        data_arrived = read_done && in_flight;
     wire        data_ready = data_arrived || held;
@@ -52,7 +53,8 @@ module ahm_stats_stream (
     // the word being loaded is the one read last
     wire [5:0]  word_antenna = next_read[5:0] - 6'd1;
 
-    assign last_offered = load && (word_antenna == 6'd63);
+    // first cycle in which the last word is offered
+    assign last_offered = res_tvalid && res_tlast && !last_seen;
 
     always @(posedge clk) begin
         if (!rst_n || pass_start) begin
@@ -60,16 +62,21 @@ module ahm_stats_stream (
             next_read <= 7'd0;
             in_flight <= 1'b0;
             held <= 1'b0;
+            last_seen <= 1'b0;
             finished <= 1'b0;
         end else begin
             finished <= last_transfer;
             if (start) begin
                 active <= 1'b1;
                 next_read <= 7'd0;
+                last_seen <= 1'b0;
             end else if (read_valid) begin
                 next_read <= next_read + 7'd1;
             end
             if (last_offered) begin
+                last_seen <= 1'b1;
+            end
+            if (last_transfer) begin
                 active <= 1'b0;
             end
             if (read_valid) begin
