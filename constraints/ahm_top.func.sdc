@@ -53,18 +53,20 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in*]
 set_output_delay {*}$ring -max 4000 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
-# scan inputs
+# scan chains
 # Layout frees scan_en in this mode so that the shift paths get their hold
-# repair, so the scan inputs are timed here too, with 30% of the period as
-# in shift. Chain 7 holds the ring_clk flops alone.
+# repair, so the scan ports are timed here too, with 30% of the period as in
+# shift. Chain 7 holds the ring_clk flops alone.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -max 280 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 280 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$ring -max 3000 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
-
-# The tester reads scan_out only while shifting, which the shift mode times.
-set_false_path -to [get_ports scan_out*]
+set_output_delay {*}$ring -max 3000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 
 # rst_n asserts asynchronously. It reaches the clears of the reset
 # synchronizers and gates lane_tready and res_tvalid at the ports, so it is

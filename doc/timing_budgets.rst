@@ -99,9 +99,10 @@ the top, ``scan_in[6:0]`` and ``scan_out[6:0]`` are timed against ``clk`` and
 chain 7, which holds the ``ring_clk`` flops alone, against ``ring_clk``.
 
 In ``func`` ``scan_en`` is 0 by case analysis for sign-off. Layout frees it,
-so that the shift paths get their hold repair, and so every scan input is
-constrained in ``func`` too. The top's ``scan_in[6:0]`` get 280 ps (30% of the
-period, as in ``shift``) and ``scan_in[7]`` 3 ns of ``ring_clk``. The top's
-``scan_out`` has no budget in ``func``, since it is read only while shifting.
-The partitions' scan ports keep their 150 ps in ``func``, because the lockup
-latches that join the chains at the top time them as ordinary paths.
+so that the shift paths get their hold repair, and so every scan port is
+constrained in ``func`` too. The top's ``scan_in[6:0]`` and ``scan_out[6:0]``
+get 280 ps (30% of the period, as in ``shift``), and ``scan_in[7]`` and
+``scan_out[7]`` 3 ns of ``ring_clk``. So the top's stitching must end each
+chain of ``clk`` flops near its scan output. The partitions' scan ports keep
+their 150 ps in ``func``, because the lockup latches that join the chains at
+the top time them as ordinary paths.

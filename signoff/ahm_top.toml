@@ -13,7 +13,7 @@ synth = "build/ahm_top/synth.v"
 def = "build/ahm_top/$stage.def"
 gds = "build/ahm_top/final.gds"
 
-# Scan inputs in the functional mode, which layout times with scan_en free.
+# Scan ports in the functional mode, which layout times with scan_en free.
 # Chain 7 runs on ring_clk.
 [[timing.port]]
 name = "scan_in[7]"
@@ -21,9 +21,15 @@ modes = ["func"]
 input_ns = [0.0, 3.0]
 
 [[timing.port]]
-name = "scan_in*"
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.280]
+output_ns = [0.0, 0.280]
 
 # port budgets while shifting; the functional ones are locked
 [[timing.port]]
