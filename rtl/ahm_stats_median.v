@@ -1,13 +1,10 @@
-// Median engine: for each antenna and metric, finds the median and the median
-// absolute deviation of the nine values of the antenna's clamped 3x3 window
-// and sets the outlier flag. The nine values of the next window are read from
-// the metric macros while the current one is worked on, and are taken into
-// the window register in one cycle. COMPARATORS compare units order all 36 pairs of the
-// window over several steps; the fifth smallest value is the one with at most
-// four values below it and at least four others at or below it. The same units
-// then turn the window into distances from the median, and a second round of
-// pairs gives the deviation. The flags of an antenna are written into the
-// spare bits of its word in macro 2 for the result stream.
+// Median engine: finds the median and the median absolute deviation of the
+// nine values in each antenna's clamped 3x3 window, metric by metric, and sets
+// the outlier flag. The next window is read from the metric macros while the
+// current one is worked on. COMPARATORS compare units order the 36 pairs of a
+// window over several steps, and the fifth smallest value is the one with at
+// most four values below it and at least four others at or below it. The same
+// units turn the window into distances from the median for the second round.
 module ahm_stats_median #(
     parameter COMPARATORS = 16
 ) (
@@ -114,8 +111,8 @@ module ahm_stats_median #(
     reg  [1:0]  issue_column;
     reg  [3:0]  return_count;
 
-    // Window centre clamped to rows and columns 1 to 6; the antenna's own
-    // place in the window moves off the centre at the panel edges.
+    // The window centre is clamped to rows and columns 1 to 6, so the
+    // antenna's own place in the window moves off the centre at the edges.
     wire [2:0]  fetch_row = fetch_antenna[5:3];
     wire [2:0]  fetch_column = fetch_antenna[2:0];
     wire [2:0]  centre_row = (fetch_row == 3'd0) ? 3'd1 : ((fetch_row == 3'd7) ? 3'd6 : fetch_row);
@@ -430,6 +427,7 @@ module ahm_stats_median #(
                     phase <= PHASE_FLAG;
                 end
                 default: begin
+                    // the five flags go into the spare bits of the antenna's word in macro 2
                     if (metric == 3'd4) begin
                         flag_write <= 1'b1;
                         flag_address <= antenna;

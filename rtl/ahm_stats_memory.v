@@ -5,14 +5,14 @@ module ahm_stats_memory (
     input  wire         scan_en,
     input  wire         clock_enable,
 
-    // metric unit: one word to each macro
+    // words from the metric unit, one to each macro
     input  wire         metric_write,
     input  wire [5:0]   metric_address,
     input  wire [20:0]  metric_data0,
     input  wire [20:0]  metric_data1,
     input  wire [20:0]  metric_data2,
 
-    // median engine: a read of one macro, or the flags written to macro 2
+    // median engine reads of one macro, and its flag writes to macro 2
     input  wire         median_read,
     input  wire [1:0]   median_macro,
     input  wire [5:0]   median_address,
@@ -20,7 +20,7 @@ module ahm_stats_memory (
     input  wire [5:0]   flag_address,
     input  wire [20:0]  flag_data,
 
-    // result stream: a read of all three
+    // result stream reads of all three
     input  wire         stream_read,
     input  wire [5:0]   stream_address,
 
@@ -41,7 +41,7 @@ module ahm_stats_memory (
         .gated_clk   (gated_clk)
     );
 
-    // requests by macro; the pass phases keep them apart
+    // requests by macro, which the pass phases keep apart
     wire [2:0] request_enable;
     wire [2:0] request_write;
 

@@ -156,8 +156,8 @@ module ahm_stats_metric (
         .is_zero   (log_zero)
     );
 
-    // Operand register, three magnitude stages and two log stages: the tag
-    // travels six cycles beside the data.
+    // The tag travels six cycles beside the data, through the operand
+    // register, three magnitude stages and two log stages.
     localparam DEPTH = 6;
 
     reg  [DEPTH-1:0] tag_valid;

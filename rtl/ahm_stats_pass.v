@@ -1,11 +1,11 @@
 // Pass control of the statistics partition. A swap starts the pass of the
 // finished slot, aborts a pass that has not reached its result stream, or
-// waits behind a stream in progress, where a later swap replaces it. Each
-// pass keeps the configuration given with its swap. Per page we count the
-// passes in a row that were aborted or dropped; a slot that starts on a page
-// with two such passes is unclean, and its pass only cleans the page. A pass
-// clears its page's count once it can no longer be aborted, which is when
-// its stream starts or, for an unclean pass, when its readback is done.
+// waits behind a stream in progress, where a later swap replaces it. Per page
+// we count the passes in a row that were aborted or dropped, and a slot that
+// starts on a page with two such passes is unclean, so its pass only cleans
+// the page. A pass clears its page's count once it can no longer be aborted,
+// which is when its stream starts or, for an unclean pass, when its readback
+// is done.
 module ahm_stats_pass (
     input  wire         clk,
     input  wire         rst_n,

@@ -1,11 +1,9 @@
 // Result stream: reads each antenna's three macro words and offers them as
-// one 64-bit AXI4-Stream word, antenna 0 first. One read is in flight at a
-// time and its data stays in the macro output registers until the word is
-// taken into the output register. The alarm bits are shifted in as words
-// come from the macros, and the alarm vector is loaded with the last transfer,
-// so res_tready reaches only the output and alarm registers. The pass
-// control hears of the last transfer one cycle later, which keeps res_tready
-// out of its logic.
+// one AXI4-Stream word, antenna 0 first, with one read in flight at a time.
+// The alarm bits are collected as words come from the macros and the alarm
+// vector is loaded with the last transfer, so res_tready reaches only the
+// output and alarm registers. The pass control hears of the last transfer one
+// cycle later.
 module ahm_stats_stream (
     input  wire         clk,
     input  wire         rst_n,
