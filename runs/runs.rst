@@ -14,4 +14,5 @@ ahm_slice place 1 placement       +41.6  0      -6.3   0.099 (placement) (none) 
 ahm_slice route 1 detailed route  (none) (none) (none) (none)            stopped 26,276     ``ahm_slice_route_1.rst``
 ahm_slice route 2 routing         +18.1  0      +10.9  42 gcell edges    0       26,276     ``ahm_slice_route_1.rst``
 ahm_slice final 1 sign-off layout +43.2  0      +9.1   (as route 2)      0       26,276     ``ahm_slice_final_1.rst``
+ahm_slice final 2 sign-off layout +33.0  0      +9.1   8 gcell edges     0       26,169     ``ahm_slice_final_2.rst``
 ================= =============== ====== ====== ====== ================= ======= ========== =========================
