@@ -118,9 +118,9 @@ width ``W`` it returns to zero and the subband number increments, saturating at
 ``lane_symbol_end`` or ``lane_slot_end`` clears every count and subband number
 after its own samples. The slice takes ``cfg_subband_width`` into its working
 register on the beat that carries ``lane_slot_end``, so the new width applies
-from the first beat of the next slot. It also takes it in every cycle while
-``stat_ready`` is low, so the width committed after a core reset applies from
-the first slot.
+from the first beat of the next slot. Until the first beat after a core
+reset it takes the width in every cycle, so the width copied after the reset
+applies from the first slot.
 
 Lane arithmetic
 ~~~~~~~~~~~~~~~

@@ -111,10 +111,23 @@ module ahm_slice_input (
 
     wire restart = symbol_end | beat_slot_end;
 
+    // The width follows the configuration until the first beat after reset, so
+    // the copy made after a core reset applies to the first slot. Later it is
+    // taken with the slot-end beat at the ports, before the next swap can move it.
+    reg started;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            started <= 1'b0;
+        end else if (lane_beat) begin
+            started <= 1'b1;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             width_last <= WIDTH_LAST_RESET;
-        end else if (beat_slot_end) begin
+        end else if (!started || (lane_beat && lane_slot_end)) begin
             width_last <= (cfg_subband_width == 8'd0) ? 8'd0 : cfg_subband_width - 8'd1;
         end
     end
