@@ -144,8 +144,10 @@ check-place: place
 	@STAGE=place $(PNR) $(FLOW_LIB)/check_place.tcl > $(BUILD)/logs/check_place.log 2>&1 || { tail -30 $(BUILD)/logs/check_place.log; exit 1; }
 	@tail -3 $(BUILD)/logs/check_place.log
 
-check-floorplan: place
-	@openroad -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 || { cat $(BUILD)/logs/check_floorplan.log; exit 1; }
+CHECK_STAGE ?= place
+check-floorplan: $(CHECK_STAGE)
+	@STAGE=$(CHECK_STAGE) openroad -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl \
+		> $(BUILD)/logs/check_floorplan.log 2>&1 || { grep -E "^(PASS|FAIL|Error)" $(BUILD)/logs/check_floorplan.log; exit 1; }
 	@grep -E "^(PASS|FAIL)" $(BUILD)/logs/check_floorplan.log
 
 equivalence: place
@@ -157,9 +159,13 @@ early_input = $(if $(filter synth,$(EARLY_FROM)),$(BUILD)/synth.v,$(BUILD)/$(EAR
 early: $(EARLY_FROM)
 	signoff run signoff/$(LEVEL).toml --early $(early_input)
 
+# The top's floorplan builds each partition to its final stage and views
 signoff:
-	@for level in $(LEVELS); do $(MAKE) final abstract LEVEL=$$level ABSTRACT_FROM=final || exit 1; done
-	@for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done
+	$(MAKE) final LEVEL=ahm_top ABSTRACT_FROM=final
+	@status=0; for level in $(LEVELS); do \
+		$(MAKE) check-floorplan LEVEL=$$level CHECK_STAGE=final || status=1; \
+		signoff run signoff/$$level.toml || status=1; \
+	done; exit $$status
 
 clean-level:
 	rm -rf $(BUILD)
