@@ -113,10 +113,14 @@ result pin_sides [expr {![llength $wrong] && $counted}] \
     "$counted ports checked, [llength $wrong] on the wrong side [lrange $wrong 0 4]"
 
 # Macro orientation
-# The signal pins of each macro must face a channel of logic at least
-# channel_min wide, clear of other macros and inside the core.
+# The signal pins of each SRAM must face a channel of logic at least
+# channel_min wide, clear of other macros and inside the core. Partitions
+# have pins on several edges and are left to the pin side check of their own.
 set facing {}
+set srams 0
 foreach macro $macros {
+    if {![string match fakeram* [[$macro getMaster] getName]]} continue
+    incr srams
     lassign [box_of [$macro getBBox]] x0 y0 x1 y1
     set pins_x0 $x1
     set pins_x1 $x0
@@ -149,11 +153,12 @@ foreach macro $macros {
     }
 }
 result macro_orientation [expr {![llength $facing]}] \
-    "[llength $macros] macros, [llength $facing] faults [lrange $facing 0 3]"
+    "$srams SRAMs, [llength $facing] faults [lrange $facing 0 3]"
 
 # Scan chains
-# Each chain runs from scan_in[k] through SI and QN of its flops, and through
-# buffers or inverters that repair put in, to scan_out[k].
+# Each chain runs from scan_in[k] through SI and QN of its flops, through
+# buffers, inverters and lockup latches, and through the partitions below, to
+# scan_out[k].
 proc chain_step {net output} {
     set nets [list $net]
     for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
@@ -166,10 +171,19 @@ proc chain_step {net output} {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
-                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                set pin [[$iterm getMTerm] getName]
+                if {[string match SDFH* $master] && $pin eq "SI"} {
                     return [list flop $inst]
                 }
-                if {[regexp {^(BUF|INV|HB)} $master]} {
+                # A partition passes its own chain on from scan_in[k] to scan_out[k]
+                if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+                    set out [$inst findITerm "scan_out\[$index\]"]
+                    if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
+                    }
+                    continue
+                }
+                if {[regexp {^(BUF|INV|HB|DLL)} $master]} {
                     foreach out [$inst getITerms] {
                         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                             lappend next [$out getNet]

@@ -92,22 +92,58 @@ proc stitch_scan_chains {chains {row_height_um 2.7}} {
     set dbu [$block getDbUnitsPerMicron]
     set row_height [expr {int($row_height_um * $dbu)}]
 
-    set flops {}
+    # Chains never mix clock domains. A level with one domain gives it every
+    # chain; a level with several names each domain's chains in scan_domains.
+    set domains [dict create]
     foreach flop [scan_flops $block] {
+        set clocks [get_property [get_pins "[string map {\\ {}} [$flop getName]]/CLK"] clocks]
+        set domain [lsort [lmap clock $clocks { get_name $clock }]]
         lassign [inst_center $flop] x y
-        lappend flops [list $flop $x $y]
+        dict lappend domains $domain [list $flop $x $y]
     }
-    set flops [lsort -integer -index 1 $flops]
-    set count [llength $flops]
-    if {$count < $chains} {
-        error "scan: $count flops for $chains chains"
+    set all_chains {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        lappend all_chains $chain
+    }
+    if {[dict size $domains] == 1} {
+        set plan [dict create [lindex [dict keys $domains] 0] $all_chains]
+    } elseif {[info exists ::scan_domains]} {
+        set plan $::scan_domains
+    } else {
+        error "scan: flops of the clocks [dict keys $domains] would share chains; name each one's chains in scan_domains"
+    }
+    set used [concat {*}[dict values $plan]]
+    if {[llength [lsort -unique $used]] != [llength $used]} {
+        error "scan: scan_domains gives one chain to several clocks"
     }
 
     set report [open $::build/scan_chains.txt w]
-    puts $report "# chain flops inverting first last"
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set first [expr {$chain * $count / $chains}]
-        set last [expr {($chain + 1) * $count / $chains - 1}]
+    puts $report "# chain clock flops inverting first last"
+    set count 0
+    dict for {domain owned} $plan {
+        if {![dict exists $domains $domain]} {
+            error "scan: no flops on the clock $domain of scan_domains"
+        }
+        set flops [lsort -integer -index 1 [dict get $domains $domain]]
+        stitch_domain $block $domain $flops $owned $row_height $report
+        incr count [llength $flops]
+    }
+    close $report
+    if {$count != [llength [scan_flops $block]]} {
+        error "scan: scan_domains leaves [expr {[llength [scan_flops $block]] - $count}] flops out"
+    }
+    puts "scan: $count flops stitched into $chains chains"
+}
+
+proc stitch_domain {block domain flops owned row_height report} {
+    set count [llength $flops]
+    set chains [llength $owned]
+    if {$count < $chains} {
+        error "scan: $count flops of $domain for $chains chains"
+    }
+    foreach chain $owned index [lsearch -all $owned *] {
+        set first [expr {$index * $count / $chains}]
+        set last [expr {($index + 1) * $count / $chains - 1}]
         set band [lrange $flops $first $last]
 
         # Snake from north to south through rows of the band
@@ -121,15 +157,13 @@ proc stitch_scan_chains {chains {row_height_um 2.7}} {
         set ordered [lsort -integer -index 2 $ordered]
         set ordered [lsort -integer -index 1 $ordered]
 
-        set input [$block findBTerm "scan_in\[$chain\]"]
         set output [$block findBTerm "scan_out\[$chain\]"]
-        if {$input eq "NULL" || $output eq "NULL"} {
-            error "scan: no port scan_in\[$chain\] or scan_out\[$chain\]"
+        if {$output eq "NULL"} {
+            error "scan: no port scan_out\[$chain\]"
         }
-        set source [$input getNet]
-        if {$source eq "NULL"} {
-            set source [odb::dbNet_create $block "scan_in\[$chain\]"]
-            $input connect $source
+        lassign [chain_source $block $chain] source partition
+        if {$partition ne ""} {
+            set source [lockup_latch $block $chain $source $partition [lindex $ordered 0 0]]
         }
 
         foreach item $ordered {
@@ -145,11 +179,52 @@ proc stitch_scan_chains {chains {row_height_um 2.7}} {
         $output connect $source
 
         set length [llength $ordered]
-        puts $report [format "%d %d %d %s %s" $chain $length [expr {$length % 2}] \
+        puts $report [format "%d %s %d %d %s %s" $chain $domain $length [expr {$length % 2}] \
             [[lindex $ordered 0 0] getName] [[lindex $ordered end 0] getName]]
     }
-    close $report
-    puts "scan: $count flops stitched into $chains chains"
+}
+
+# Where this level's flops join chain k: after the partitions that the RTL
+# already chains from scan_in[k], or at the port itself
+proc chain_source {block chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    if {$input eq "NULL"} {
+        error "scan: no port scan_in\[$chain\]"
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $input connect $net
+    }
+    set partition ""
+    for {set step 0} {$step < 16} {incr step} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "scan_in\[$chain\]"} {
+                set next [[$inst findITerm "scan_out\[$chain\]"] getNet]
+                set partition $inst
+            }
+        }
+        if {$next eq "" || $next eq "NULL"} break
+        set net $next
+    }
+    list $net $partition
+}
+
+# A chain that leaves a partition for this level's flops passes a latch that
+# is open while the clock is low, so the partition's last flop and this
+# level's first one, on different trees, cannot race.
+proc lockup_latch {block chain source partition first_flop} {
+    set clock [[$partition findITerm clk] getNet]
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] "scan_lockup_$chain"]
+    [$latch findITerm CLK] connect $clock
+    [$latch findITerm D] connect $source
+    set output [odb::dbNet_create $block "scan_lockup_$chain"]
+    [$latch findITerm Q] connect $output
+    $latch setLocation {*}[$first_flop getLocation]
+    $latch setPlacementStatus PLACED
+    return $output
 }
 
 proc scan_output_net {block flop} {
