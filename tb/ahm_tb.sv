@@ -78,6 +78,7 @@ module ahm_tb;
 
   string     test_name = "workload";
   bit        verbose = 0;
+  int        words_checked = 0;
   int        errors = 0;
   longint    cycle = 0;
   longint    watchdog_cycles = 400000;
@@ -243,7 +244,6 @@ module ahm_tb;
   logic [63:0] previous_alarm = '0;
   bit          alarm_known = 0;
   longint      pass_cycles [$];
-  int          words_checked = 0;
 
   function automatic void check_word(logic [63:0] got, logic [63:0] expected);
     string names [9] = '{"received power", "noise floor", "image ratio", "DC ratio",
