@@ -141,7 +141,8 @@ module ahm_stats_pass (
     end
 
     // pass sequence
-    wire stream_ends = (state == STATE_STREAM) && stream_finished;
+    // the stream reports its end only while the pass is in the stream state
+    wire stream_ends = stream_finished;
     wire start_new = swap && (state != STATE_STREAM || stream_ends);
     wire start_waiting = !swap && stream_ends && waiting;
 
