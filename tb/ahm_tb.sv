@@ -79,6 +79,7 @@ module ahm_tb;
   string     test_name = "workload";
   bit        verbose = 0;
   int        words_checked = 0;
+  longint    beats_accepted = 0;
   int        errors = 0;
   longint    cycle = 0;
   longint    watchdog_cycles = 400000;
@@ -132,7 +133,6 @@ module ahm_tb;
   longint     last_accept_cycle = 0;
   longint     first_accept_cycle = 0;
   bit         mark_next_accept = 0;
-  longint     beats_accepted = 0;
 
   function automatic int next_gap();
     int gap = 0;
