@@ -127,7 +127,7 @@ final: route
 	$(call stage,final,$(BUILD)/route.odb $(LIB_COMMON) $(FLOW_LIB)/final.tcl $(GDS_FILES), \
 		$(PNR) $(FLOW_LIB)/final.tcl && $(merge_gds))
 
-# Partition views for the top, from the latest database of the level
+# Partition views for the top, from the placed database or, with ABSTRACT_FROM=final, the final one
 ABSTRACT_FROM ?= place
 abstract: $(ABSTRACT_FROM)
 	$(call stage,abstract,$(BUILD)/$(ABSTRACT_FROM).odb $(SDC_FUNC) $(LIB_COMMON) $(FLOW_LIB)/abstract.tcl, \
