@@ -67,6 +67,14 @@ row read again before its write lands     the older update (overwritten by the n
 
 A slice's "second" sample is the one on the higher slice lane. Slice lane 0
 takes the lower-numbered top lane of the two that the crossbar gives it.
+``DROP_COUNT`` counts one per sample lost and ``HAZARD_COUNT`` one per bank
+read that meets its write in flight, so the stream of finding R2 (identity
+order, then order 6, 7, 4, 5, 2, 3, 0, 1) gives eight hazards in a slice.
+Samples lost in the first two ways do not advance the subband counter.
+Samples lost at the bank slot already have. A beat with no sample for a slice
+leaves that slice's hold as it was. Whether the read phase after reset favours
+banks 0 and 1 or banks 2 and 3 cannot be seen at the ports, so a test of the
+held-beat rule must accept either.
 
 Throughput and load
 ~~~~~~~~~~~~~~~~~~~
@@ -271,7 +279,7 @@ not another beat follows. It
 reads page ``e[0]`` in the bank read slots that updates leave free and writes
 each record back as zero in the paired write slot, so a page is clean when it
 becomes active again. A record whose ``EPOCH`` differs from ``e`` reads as
-zero.
+zero, all 256 bits, ``EPOCH`` included.
 
 Records leave on ``rb_data`` as four beats each (record bits 63:0 first), for
 local antennas 0 to 15 and, within an antenna, subbands 0 to 31.
@@ -313,27 +321,34 @@ engine, and the result stream. At a swap:
   (``OVERRUN_COUNT`` increments) and the newest waits in its place.
 
 Readback beats whose ``rb_epoch`` is not the running pass's epoch are
-discarded.
+discarded, and a lane takes nothing after its ``rb_last``. A pass whose swap
+arrives in the same cycle as the last transfer of a stream waits behind it as
+above. An unclean pass that is aborted counts one overrun, not two.
 
 Epoch alias guard
 ~~~~~~~~~~~~~~~~~
 
 The record epoch is two bits, so a record of slot ``k-4`` looks current to slot
 ``k`` unless page ``k[0]`` was read back completely in between. The partition
-keeps, per page, the number of consecutive slots on that page whose readback
-did not complete, saturating at 2. Both counts are 0 after reset. When the
-readback of a pass completes (every slice has sent ``rb_last``), its page's
-count returns to 0. At each swap, the page that becomes active is updated
-first: if the readback of the slot that last used it has not completed by
-then (the pass was aborted, dropped while it waited, is still waiting, or
-never started), its count increments. The page is then judged on the updated
-count: if it is 2, the slot now starting is marked unclean. The pass of an
-unclean slot reads its page back (which cleans it), gives no result and
-counts as an overrun.
+keeps, per page, a count of consecutive passes of that page that ended early,
+saturating at 2. Both counts are 0 after reset. A pass ends early when a swap
+aborts it, in readback or in the median engine, or drops it while it waits.
+A page's count returns to 0 when a pass of that page starts its result
+stream, or when an unclean pass of that page has received ``rb_last`` from
+all four slices. At a swap, the pass that the swap aborts or drops is counted
+first. The page that becomes active is then judged: if its count is 2, the
+slot now starting is marked unclean. The pass of an unclean slot reads its
+page back (which cleans it), gives no result and counts as an overrun when
+its readback ends.
+
+A pass aborted in the median engine has already read its page, so counting
+it is cautious. It can cost the results of a slot that was in fact clean,
+but it never lets a stale record through, and the rule needs no record of
+how far each pass got.
 
 For example, with ``res_tready`` held low from slot 1 on, slot 0's readback
-completes but its results cannot leave, so the passes of slots 1, 2 and 3
-wait and are dropped in turn. Page 1's count reaches 1 at the swap that ends
+completes and its stream starts but cannot finish, so the passes of slots
+1, 2 and 3 wait and are dropped in turn. Page 1's count reaches 1 at the swap that ends
 slot 2 and 2 at the swap that ends slot 4, so slot 5 is unclean and cannot
 add to slot 1's stale rows.
 
@@ -371,10 +386,14 @@ index    metric           value                                                 
 
 One metric step is 1/16 of a factor of two, about 0.19 dB. The offsets 96 and
 160 undo the record's scaling, and 512 centres the three ratios. An antenna is
-valid when ``Nt > 0``.
+valid when ``Nt > 0``. An antenna that is not valid still takes part in its
+neighbours' windows with its metrics of zero, and is flagged by the same
+rule. The alarm does not look at the valid bit, so a silent antenna among
+healthy ones raises its alarm.
 
 Three ``fakeram7_64x21`` macros hold the metrics, addressed by antenna:
-metrics 0 and 1, 2 and 3, and 4 alone, each with the valid bit in bit 20.
+metrics 0 and 1, metrics 2 and 3, and metric 4 with the five flags in bits
+14:10. The first two have the valid bit in bit 20.
 
 Outlier test
 ~~~~~~~~~~~~
