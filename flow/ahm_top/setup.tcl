@@ -38,8 +38,11 @@ set pin_layer_vertical M5
 set pin_layer_horizontal M4
 
 # Scan
+# Chains never mix clocks, so chain 7 takes the ring_clk flops alone and the
+# top's clk flops join chains 0 to 6 behind the partitions.
 set scan_chains 8
 set scan_exclude {}
+set scan_domains {clk {0 1 2 3 4 5 6} ring_clk {7}}
 
 # Placement
 set place_density 0.5
