@@ -260,6 +260,19 @@ module ahm_top (
     wire [7:0] scan_chain2;
     wire [7:0] scan_chain3;
     wire [7:0] scan_chain4;
+    wire [7:0] scan_into0;
+    wire [7:0] scan_into1;
+    wire [7:0] scan_into2;
+    wire [7:0] scan_into3;
+    wire [7:0] scan_into4;
+
+    // Top chain 7 is kept for the ring_clk flops alone, so each partition's
+    // chains 6 and 7 run one after the other on top chain 6.
+    assign scan_into0 = {scan_chain0[6], scan_in[6:0]};
+    assign scan_into1 = {scan_chain1[6], scan_chain0[7], scan_chain0[5:0]};
+    assign scan_into2 = {scan_chain2[6], scan_chain1[7], scan_chain1[5:0]};
+    assign scan_into3 = {scan_chain3[6], scan_chain2[7], scan_chain2[5:0]};
+    assign scan_into4 = {scan_chain4[6], scan_chain3[7], scan_chain3[5:0]};
 
     ahm_slice u_slice0 (
         .clk               (clk),
@@ -287,7 +300,7 @@ module ahm_top (
         .rb_last           (rb_last[0]),
         .rb_epoch          (rb_epoch[1:0]),
         .scan_en           (scan_en),
-        .scan_in           (scan_in),
+        .scan_in           (scan_into0),
         .scan_out          (scan_chain0)
     );
 
@@ -317,7 +330,7 @@ module ahm_top (
         .rb_last           (rb_last[1]),
         .rb_epoch          (rb_epoch[3:2]),
         .scan_en           (scan_en),
-        .scan_in           (scan_chain0),
+        .scan_in           (scan_into1),
         .scan_out          (scan_chain1)
     );
 
@@ -347,7 +360,7 @@ module ahm_top (
         .rb_last           (rb_last[2]),
         .rb_epoch          (rb_epoch[5:4]),
         .scan_en           (scan_en),
-        .scan_in           (scan_chain1),
+        .scan_in           (scan_into2),
         .scan_out          (scan_chain2)
     );
 
@@ -377,7 +390,7 @@ module ahm_top (
         .rb_last           (rb_last[3]),
         .rb_epoch          (rb_epoch[7:6]),
         .scan_en           (scan_en),
-        .scan_in           (scan_chain2),
+        .scan_in           (scan_into3),
         .scan_out          (scan_chain3)
     );
 
@@ -441,7 +454,7 @@ module ahm_top (
         .stat_pass_cycles   (stat_pass_cycles),
         .stat_busy          (stat_busy),
         .scan_en            (scan_en),
-        .scan_in            (scan_chain3),
+        .scan_in            (scan_into4),
         .scan_out           (scan_chain4)
     );
 
@@ -511,6 +524,6 @@ module ahm_top (
     // Top-level flops join the chains after the statistics partition in
     // layout, which also drives scan_out.
     assign scan_out = 8'd0;
-    wire unused_scan_chain = ^scan_chain4;
+    wire unused_scan_chain = ^{scan_chain4[7], scan_chain4[5:0], scan_in[7]};
 
 endmodule

@@ -185,7 +185,8 @@ proc stitch_domain {block domain flops owned row_height report} {
 }
 
 # Where this level's flops join chain k: after the partitions that the RTL
-# already chains from scan_in[k], or at the port itself
+# already chains from scan_in[k], or at the port itself. A chain may pass
+# from one partition chain to another of the same partition.
 proc chain_source {block chain} {
     set input [$block findBTerm "scan_in\[$chain\]"]
     if {$input eq "NULL"} {
@@ -197,12 +198,13 @@ proc chain_source {block chain} {
         $input connect $net
     }
     set partition ""
-    for {set step 0} {$step < 16} {incr step} {
+    for {set step 0} {$step < 32} {incr step} {
         set next ""
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "scan_in\[$chain\]"} {
-                set next [[$inst findITerm "scan_out\[$chain\]"] getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+                set next [[$inst findITerm "scan_out\[$bit\]"] getNet]
                 set partition $inst
             }
         }
