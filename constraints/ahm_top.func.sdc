@@ -82,7 +82,8 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # Configuration and status cross between the clocks through two-stage
 # synchronizers, with the data held still while the request is high. The
 # bound of one clk period lets the data settle before the synchronized
-# request can be seen on either side, and the hold check is meaningless.
+# request can be seen on either side. Between unrelated clocks a hold check
+# has no meaning.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
