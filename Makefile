@@ -157,14 +157,14 @@ equivalence: place
 EARLY_FROM ?= place
 early_input = $(if $(filter synth,$(EARLY_FROM)),$(BUILD)/synth.v,$(BUILD)/$(EARLY_FROM).def)
 early: $(EARLY_FROM)
-	signoff run signoff/$(LEVEL).toml --early $(early_input)
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(early_input)
 
 # The top's floorplan builds each partition to its final stage and views
 signoff:
 	$(MAKE) final LEVEL=ahm_top ABSTRACT_FROM=final
 	@status=0; for level in $(LEVELS); do \
 		$(MAKE) check-floorplan LEVEL=$$level CHECK_STAGE=final || status=1; \
-		signoff run signoff/$$level.toml || status=1; \
+		signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
 	done; exit $$status
 
 clean-level:

@@ -1,4 +1,4 @@
-# Floorplan helpers
+# Floorplan procedures
 
 proc microns {value} {
     expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}

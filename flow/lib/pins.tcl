@@ -1,4 +1,4 @@
-# Pin placement helpers
+# Pin placement procedures
 
 # Ports whose names match any of the patterns, bus bits in index order
 proc ports_matching {patterns} {
