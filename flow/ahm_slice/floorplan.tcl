@@ -30,6 +30,9 @@ set core_width [expr {$sites * $site_width}]
 set cell_area [expr {[netlist_cell_area] + [scan_swap_growth]}]
 set used_area [expr {$cell_area + [macro_area $macros]}]
 set rows [expr {int(floor($used_area / $utilization / $core_width / $row_height))}]
+if {$core_rows ne ""} {
+    set rows $core_rows
+}
 set core_height [expr {$rows * $row_height}]
 puts [format "floorplan: cells %.1f um2 with scan, macros %.1f um2, core %.3f x %.3f um" \
     $cell_area [macro_area $macros] $core_width $core_height]
