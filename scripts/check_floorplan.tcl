@@ -161,7 +161,7 @@ result macro_orientation [expr {![llength $facing]}] \
 # scan_out[k].
 proc chain_step {net output} {
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
             if {[$output getNet] eq $net} {
