@@ -175,8 +175,10 @@ proc stitch_domain {block domain flops owned row_height report} {
         }
 
         # The scan output leaves its tie net for the last flop of the chain
+        set tie [$output getNet]
         $output disconnect
         $output connect $source
+        remove_dead_drivers $tie
 
         set length [llength $ordered]
         puts $report [format "%d %s %d %d %s %s" $chain $domain $length [expr {$length % 2}] \
@@ -227,6 +229,38 @@ proc lockup_latch {block chain source partition first_flop} {
     $latch setLocation {*}[$first_flop getLocation]
     $latch setPlacementStatus PLACED
     return $output
+}
+
+# The logic that drove a scan output low in the RTL is left without loads, and
+# would keep the port's name on a net of its own: it goes, back to where its
+# nets still have other loads.
+proc remove_dead_drivers {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads || $driver eq ""} {
+            return
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        if {[llength $inputs] != 1} {
+            return
+        }
+        set net [lindex $inputs 0]
+    }
 }
 
 proc scan_output_net {block flop} {
