@@ -577,6 +577,7 @@ module ahm_tb;
   // Runs
 
   `include "ahm_tb_tests.svh"
+  `include "ahm_tests_review.svh"
 
   task automatic run_test(string name);
     case (name)
@@ -585,6 +586,11 @@ module ahm_tb;
       "backpressure": test_backpressure();
       "clip":         test_clip();
       "violations":   test_violations();
+      "r1_r2_banks":     test_r1_r2_banks();
+      "r3_r4_epochs":    test_r3_r4_epochs();
+      "r5_r6_s4_resets": test_r5_r6_s4_resets();
+      "r7_windows":      test_r7_windows();
+      "s1_s2_s3_passes": test_s1_s2_s3_passes();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
