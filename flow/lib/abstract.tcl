@@ -41,7 +41,13 @@ if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# A routed database is extracted, so that the clock latency of the view is
+# that of the routed tree and not of the placement estimate.
+if {$stage in {route final}} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 if {$corner eq "ss"} {
