@@ -1,5 +1,16 @@
 # Power grid
 
+# A level may give the cut pitch of the vias between two layers of its grid
+# (via_cut_pitch, keyed LOWER-UPPER), where the tool's own arrays are too dense
+# for the kit's rules.
+proc grid_via_options {lower upper} {
+    global via_cut_pitch
+    if {[info exists via_cut_pitch] && [dict exists $via_cut_pitch $lower-$upper]} {
+        return [list -cut_pitch [dict get $via_cut_pitch $lower-$upper]]
+    }
+    return {}
+}
+
 proc build_power_grid {} {
     global power_straps supply_pin_layer macro_grid_layers
 
@@ -17,14 +28,15 @@ proc build_power_grid {} {
     foreach strap $power_straps {
         lassign $strap layer width pitch offset
         add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
-        add_pdn_connect -grid core -layers [list $lower $layer]
+        add_pdn_connect -grid core -layers [list $lower $layer] {*}[grid_via_options $lower $layer]
         set lower $layer
     }
 
     # Macro grids join each macro's own supply pins to the straps above them
     if {[llength [instances_of_blocks]]} {
         define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0 0 0 0}
-        add_pdn_connect -grid macros -layers $macro_grid_layers
+        add_pdn_connect -grid macros -layers $macro_grid_layers \
+            {*}[grid_via_options {*}$macro_grid_layers]
     }
 
     pdngen
