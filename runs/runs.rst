@@ -1,5 +1,5 @@
 Runs
-====
+=============================
 
 One row for each run that decided something. Times are in ps: setup at the
 slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, both with 5% OCV
@@ -7,12 +7,13 @@ and the 28 ps and 8 ps uncertainties. Before the clock tree the clocks are
 ideal. Area is the core area. Figures that rest on the SRAMs' typical view
 are estimates.
 
-================= =============== ====== ====== ====== ================= ======= ========== =========================
+================= =============== ====== ====== ====== ================= ======= ========== =============================
 run               stage reached   WNS    TNS    hold   overflow          DRC     area (um2) record
-================= =============== ====== ====== ====== ================= ======= ========== =========================
+================= =============== ====== ====== ====== ================= ======= ========== =============================
 ahm_slice place 1 placement       +41.6  0      -6.3   0.099 (placement) (none)  26,276     ``ahm_slice_place_1.rst``
 ahm_slice route 1 detailed route  (none) (none) (none) (none)            stopped 26,276     ``ahm_slice_route_1.rst``
 ahm_slice route 2 routing         +18.1  0      +10.9  42 gcell edges    0       26,276     ``ahm_slice_route_1.rst``
 ahm_slice final 1 sign-off layout +43.2  0      +9.1   (as route 2)      0       26,276     ``ahm_slice_final_1.rst``
 ahm_slice final 2 sign-off layout +33.0  0      +9.1   8 gcell edges     0       26,169     ``ahm_slice_final_2.rst``
-================= =============== ====== ====== ====== ================= ======= ========== =========================
+ahm_slice final 3 routing         +16.7  0      +11.7  22 gcell edges    0       26,062     ``ahm_slice_structure_1.rst``
+================= =============== ====== ====== ====== ================= ======= ========== =============================
