@@ -169,3 +169,5 @@ signoff:
 
 clean-level:
 	rm -rf $(BUILD)
+
+include scripts/checks.mk

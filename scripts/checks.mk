@@ -1,0 +1,84 @@
+# Project checks beside the sign-off command, on the final databases of every level
+
+CHECKS = build/checks
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 3600
+SIM_MODELS = $(CHECKS)/models
+
+# Sign-off's folder of each level, with its exported netlist, parasitics and power
+SIGNOFF_OUT ?= build/signoff
+
+TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ahm_top.json"))["files"]))')
+
+.PHONY: checks sim-models check-scan check-reset check-latency check-macro-power check-flat-timing \
+	$(addprefix check-scan-,$(LEVELS))
+
+# Every check runs, and the first failure still fails the whole
+checks:
+	@status=0; \
+	for check in check-scan check-reset check-latency check-macro-power check-flat-timing; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "checks: FAILED"; else echo "checks: PASS"; fi; \
+	exit $$status
+
+sim-models:
+	@tclsh scripts/sim_cells.tcl $(SIM_MODELS) > /dev/null
+
+# $(call bench,NAME,FILES,TOP,LOG) writes the file list and passes only on the bench's PASS line
+define bench
+	@printf '%s\n' $(2) > $(4:.log=.f)
+	@THREADS=$(CHECK_THREADS) SIM_TIMEOUT=$(CHECK_TIMEOUT) tools/simulate.sh --cells $(4) $(4:.log=.f) $(3) || \
+		{ grep -sE '^(FAIL|ERROR|unknown)' $(4) | head -20; echo "$(1): FAILED, log in $(4)"; exit 1; }
+	@grep -E '^PASS' $(4) || { echo "$(1): no result in $(4)"; exit 1; }
+endef
+
+# Scan shift through every chain of each level's final netlist. The top runs
+# with the partitions' final netlists.
+SCAN_NETLISTS_ahm_slice = build/ahm_slice/final.v
+SCAN_NETLISTS_ahm_stats = build/ahm_stats/final.v
+SCAN_NETLISTS_ahm_top = build/ahm_top/final.v build/ahm_slice/final.v build/ahm_stats/final.v
+
+check-scan:
+	@status=0; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory check-scan-$$level || status=1; done; \
+	exit $$status
+
+$(addprefix check-scan-,$(LEVELS)): check-scan-%: sim-models
+	@mkdir -p $(CHECKS)/$*
+	@tclsh scripts/scan_plan.tcl $* $(CHECKS)/$*/scan_plan.vh
+	$(call bench,scan shift of $*,$(SIM_MODELS)/*.v $(CHECKS)/$*/scan_plan.vh $(SCAN_NETLISTS_$*) \
+		tb/ahm_scan_tb.sv,ahm_scan_tb,$(CHECKS)/$*/scan.log)
+
+# Four-state simulation of the whole RTL from reset
+RTL_MODELS = $(SIM_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SIM_MODELS)/fakeram_256x128.v $(SIM_MODELS)/fakeram7_64x21.v
+
+check-reset: sim-models
+	$(call bench,reset,$(RTL_MODELS) $(TOP_RTL) tb/ahm_reset_tb.sv,ahm_reset_tb,$(CHECKS)/reset.log)
+
+# Lane port to bank write, measured on the RTL
+check-latency: sim-models
+	$(call bench,latency,$(RTL_MODELS) $(TOP_RTL) tb/ahm_latency_tb.sv,ahm_latency_tb,$(CHECKS)/latency.log)
+
+# SRAM power for the IR analysis, from each partition's sign-off power run
+check-macro-power:
+	@status=0; \
+	for level in ahm_slice ahm_stats; do \
+		tclsh scripts/macro_power.tcl $$level $(SIGNOFF_OUT)/$$level/power/instances.tsv signoff/$$level.toml || status=1; \
+	done; \
+	exit $$status
+
+# Flat timing of the top with every partition's netlist and parasitics, in
+# each mode at each corner
+FLAT_TOP ?= ahm_top
+check-flat-timing: THREADS = $(CHECK_THREADS)
+check-flat-timing:
+	@mkdir -p $(CHECKS)/flat
+	@status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+		log=$(CHECKS)/flat/$(FLAT_TOP)_$${mode}_$$corner.log; \
+		SIGNOFF_OUT=$(SIGNOFF_OUT) FLAT_TOP=$(FLAT_TOP) FLAT_REPORTS=$(CHECKS)/flat/$(FLAT_TOP) MODE=$$mode CORNER=$$corner \
+			timeout $(CHECK_TIMEOUT) $(PNR) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL)|^Error|flat_timing:' $$log || { echo "flat timing: no result in $$log"; status=1; }; \
+	done; done; \
+	exit $$status
