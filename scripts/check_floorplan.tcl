@@ -23,6 +23,7 @@ set targets {
 set target [dict get $targets $level]
 set slvt_share_max 28.0
 set channel_min 10.0
+set channel_max 10.0
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -55,12 +56,15 @@ proc box_of {box} {
 }
 
 # Utilization
+# Fill and decap cells of the final stage are left out, as they fill the core.
 set used 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+    if {[$master getType] ne "CORE_SPACER"} {
+        set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+    }
     if {[$master isBlock]} {
         lappend macros $inst
     } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE CORE_SPACER}} {
@@ -70,6 +74,51 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 result utilization [expr {$utilization >= [dict get $target utilization]}] \
     [format "%.2f%% of the core (target %.0f%%)" $utilization [dict get $target utilization]]
+
+# Outline
+# The die is the outline. The core's own polygon follows the rows, which
+# macros cut, so it is no measure of the outline.
+set size [format "%.3f x %.3f um" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+set rectangular [[$block getDieAreaPolygon] isRect]
+result outline $rectangular "die of $size, [expr {$rectangular ? "a rectangle" : "not a rectangle"}]"
+
+# Channels between partitions
+# Each partition's nearest neighbour to the east and to the north, where their
+# sides face each other, stands at most channel_max away.
+set partitions {}
+foreach macro $macros {
+    if {![string match fakeram* [[$macro getMaster] getName]]} {
+        lappend partitions $macro
+    }
+}
+if {[llength $partitions]} {
+    set widths {}
+    set wide {}
+    foreach partition $partitions {
+        lassign [box_of [$partition getBBox]] x0 y0 x1 y1
+        set east {}
+        set north {}
+        foreach other $partitions {
+            lassign [box_of [$other getBBox]] u0 v0 u1 v1
+            if {$u0 >= $x1 && $v0 < $y1 && $y0 < $v1} {
+                lappend east [expr {($u0 - $x1) / double($dbu)}]
+            }
+            if {$v0 >= $y1 && $u0 < $x1 && $x0 < $u1} {
+                lappend north [expr {($v0 - $y1) / double($dbu)}]
+            }
+        }
+        foreach side {east north} {
+            if {![llength [set $side]]} continue
+            set width [tcl::mathfunc::min {*}[set $side]]
+            lappend widths [format %.2f $width]
+            if {$width > $channel_max} {
+                lappend wide "[$partition getName] $side [format %.2f $width]"
+            }
+        }
+    }
+    result channels [expr {[llength $widths] && ![llength $wide]}] \
+        "[llength $widths] channels between [llength $partitions] partitions, $widths um (at most $channel_max), [llength $wide] wider [lrange $wide 0 3]"
+}
 
 # Keep-outs around macros
 lassign $macro_halo halo_x halo_y
