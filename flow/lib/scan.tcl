@@ -163,7 +163,7 @@ proc stitch_domain {block domain flops owned row_height report} {
         }
         lassign [chain_source $block $chain] source partition
         if {$partition ne ""} {
-            set source [lockup_latch $block $chain $source $partition [lindex $ordered 0 0]]
+            set source [lockup_latch $block $chain $source $partition]
         }
 
         foreach item $ordered {
@@ -219,16 +219,86 @@ proc chain_source {block chain} {
 # A chain that leaves a partition for this level's flops passes a latch that
 # is open while the clock is low, so the partition's last flop and this
 # level's first one, on different trees, cannot race.
-proc lockup_latch {block chain source partition first_flop} {
+proc lockup_latch {block chain source partition} {
     set clock [[$partition findITerm clk] getNet]
     set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] "scan_lockup_$chain"]
     [$latch findITerm CLK] connect $clock
     [$latch findITerm D] connect $source
     set output [odb::dbNet_create $block "scan_lockup_$chain"]
     [$latch findITerm Q] connect $output
-    $latch setLocation {*}[$first_flop getLocation]
-    $latch setPlacementStatus PLACED
+    place_beside_pin $block $latch $partition $source
     return $output
+}
+
+# The latch is fixed beside the partition's scan output, so that the path
+# timed in functional operation (partition to latch) stays a few microns long.
+# Placement would otherwise pull it towards the chain's first flop.
+proc place_beside_pin {block latch partition net} {
+    set pin_box ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $partition} {
+            set pin_box [$iterm getBBox]
+        }
+    }
+    if {$pin_box eq ""} {
+        error "scan: [$partition getName] has no pin on [$net getName]"
+    }
+    fix_at_nearest_site $block $latch [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+        [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+}
+
+# Fixes a cell on the free row site nearest a point (database units), clear
+# of the fixed cells within 20 um of it.
+proc fix_at_nearest_site {block inst x y} {
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+    set fixed {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst || [[$other getMaster] isBlock]} continue
+        if {[$other getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+        set box [$other getBBox]
+        if {abs([$box xMin] - $x) < $reach && abs([$box yMin] - $y) < $reach} {
+            lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+
+    set best ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {abs([$row_box yMin] - $y) > $reach} continue
+        set site [[$row getSite] getWidth]
+        set origin [$row_box xMin]
+        set last [expr {[$row_box xMax] - $width}]
+        set start [expr {$origin + round(double($x - $width / 2 - $origin) / $site) * $site}]
+        set start [expr {min(max($start, $origin), $last)}]
+        foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+            set cx [expr {$start + $step * $site}]
+            if {$cx < $origin || $cx > $last} continue
+            set cy [$row_box yMin]
+            set free 1
+            foreach box $fixed {
+                lassign $box x0 y0 x1 y1
+                if {$cx < $x1 && $x0 < $cx + $width && $cy < $y1 && $y0 < $cy + $height} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} continue
+            set distance [expr {abs($cx + $width / 2 - $x) + abs($cy + $height / 2 - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $cx $cy [$row getOrient]]
+            }
+            break
+        }
+    }
+    if {$best eq ""} {
+        error "no free site within 20 um of ($x, $y) for [$inst getName]"
+    }
+    lassign $best distance cx cy orient
+    $inst setOrient $orient
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus FIRM
 }
 
 # The logic that drove a scan output low in the RTL is left without loads, and
