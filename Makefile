@@ -102,7 +102,7 @@ floorplan: synth partition-views
 
 place: floorplan
 	$(call stage,place,$(BUILD)/floorplan.odb $(LIB_COMMON) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan.tcl \
-		$(FLOW_LIB)/pins.tcl,$(PNR) $(FLOW_LIB)/place.tcl)
+		$(FLOW_LIB)/pins.tcl $(wildcard $(FLOW)/first_placement.tcl),$(PNR) $(FLOW_LIB)/place.tcl)
 
 cts: place
 	$(call stage,cts,$(BUILD)/place.odb $(LIB_COMMON) $(FLOW_LIB)/cts.tcl $(FLOW)/clock.tcl,$(PNR) $(FLOW_LIB)/cts.tcl)

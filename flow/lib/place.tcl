@@ -10,6 +10,11 @@ routing_layers
 global_placement -density $place_density -skip_io
 stitch_scan_chains $scan_chains
 
+# A level may have steps of its own on the first placement
+if {[file exists $flow_dir/first_placement.tcl]} {
+    source $flow_dir/first_placement.tcl
+}
+
 # Every port gets a buffer of its own, which sign-off asks for
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
