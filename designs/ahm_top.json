@@ -76,7 +76,12 @@
       "+test=ring",
       "+test=backpressure",
       "+test=clip",
-      "+test=violations"
+      "+test=violations",
+      "+test=r1_r2_banks",
+      "+test=r3_r4_epochs",
+      "+test=r5_r6_s4_resets",
+      "+test=r7_windows",
+      "+test=s1_s2_s3_passes"
     ]
   },
   "spec": "doc/specification.rst",

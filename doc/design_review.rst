@@ -29,7 +29,7 @@ Findings
      - The hold is a parity rule. A beat is held when its antenna bit 0 does
        not match its banks' read phase on arrival, so the hold changes only
        after a gap of odd length.
-     - ``r1_gaps`` (gap patterns (1,2), (2,1), (1,1), (2,2) and random
+     - ``r1_r2_banks`` (gap patterns (1,2), (2,1), (1,1), (2,2) and random
        ``lane_tvalid`` at 69%, with an assertion that no macro is read and
        written in one cycle)
    * - R2
@@ -41,7 +41,7 @@ Findings
      - Every RE of a slot puts each antenna on the same lane and beat, so an
        antenna recurs exactly eight valid beats apart. A stream that breaks
        this loses the older update and raises ``HAZARD_COUNT``.
-     - ``r2_order`` (that stream with the stated loss and count, and random
+     - ``r1_r2_banks`` (that stream with the stated loss and count, and random
        legal streams with a hazard count of zero)
    * - R3
      - The slice advanced its slot count when the slot-end beat passed its
@@ -51,7 +51,7 @@ Findings
      - Medium
      - The 2-bit epoch is attached to the beat at cycle 0, with the page as
        its bit 0, and travels with it.
-     - ``r3_slot_end`` (slot end at full rate in identity order, subband-31
+     - ``r3_r4_epochs`` (slot end at full rate in identity order, subband-31
        records compared with the model)
    * - R4
      - A full slot on page 0 (epoch 0), three one-RE slots whose passes all
@@ -62,7 +62,7 @@ Findings
      - The readback applies the epoch check, and the statistics partition
        counts, per page, passes whose readback did not complete. A slot on a
        page with two such passes gives no result and counts as an overrun.
-     - ``r4_alias`` (that slot sequence against the model)
+     - ``r3_r4_epochs`` (that slot sequence against the model)
    * - R5
      - With a toggle handshake, a ring reset after an odd number of commits
        made the core copy the reset values mid-slot, and after an even number
@@ -72,7 +72,7 @@ Findings
        takes them at its next swap. After a core reset the core requests a
        fresh commit, and ``lane_tready`` rises once that copy and the bank
        clear are done. New configuration is applied only at a swap.
-     - ``r5_resets`` (each reset alone in mid-traffic after odd and even
+     - ``r5_r6_s4_resets`` (each reset alone in mid-traffic after odd and even
        numbers of ring writes, with an access in the first cycle after each
        reset ends)
    * - R6
@@ -83,7 +83,7 @@ Findings
      - High
      - The asynchronously asserted core reset forces ``lane_tready`` and
        ``res_tvalid`` low at the top ports from the cycle in which it falls.
-     - ``r5_resets`` (``rst_n`` asserted just after an edge with
+     - ``r5_r6_s4_resets`` (``rst_n`` asserted just after an edge with
        ``lane_tvalid`` and ``res_tready`` high, no handshake from the next
        edge on)
    * - R7
@@ -121,11 +121,11 @@ Findings
        subbands 0 to 15, so slot 5 (epoch 1 again) adds to slot 1's stale
        rows on subbands 16 to 31.
      - High
-     - Handled by the specification. A pass dropped while it waits, or never
-       started, counts as not completed for its page, so page 1 reaches a
-       count of 2 and slot 5 is marked unclean, read back and counted as an
+     - Handled by the specification. A pass dropped while it waits counts as
+       ended early for its page, and a page whose pass never got to its
+       result stream is never counted clean, so page 1 reaches a count of 2 and slot 5 is marked unclean, read back and counted as an
        overrun.
-     - ``s1_stalled_passes``
+     - ``s1_s2_s3_passes``
    * - S2
      - Readback beats of an aborted pass, still in the top's transport
        registers, are taken as the start of the next pass.
@@ -135,7 +135,7 @@ Findings
        whose epoch is not the running pass's. A slice sends nothing more for
        an epoch once a request for another arrives, and two passes of one
        epoch are four swaps apart, so a stale beat cannot alias.
-     - ``s2_stale_beats``
+     - ``s1_s2_s3_passes``
    * - S3
      - A configuration committed during slot k is applied at the swap that
        ends slot k. Read live, it would judge slot k's pass with the new
@@ -143,7 +143,7 @@ Findings
      - Medium
      - Handled by the specification. The finished slot's configuration
        travels with ``cfg_swap``, and the pass keeps it until it ends.
-     - ``s3_config``
+     - ``s1_s2_s3_passes``
    * - S4
      - A core reset of three cycles loses a toggle request for a fresh
        configuration, so ``lane_tready`` never rises.
@@ -151,7 +151,7 @@ Findings
      - Handled by the specification. The core reset is stretched to at least
        64 cycles, and the refresh request is a level held until the commit
        has been copied.
-     - ``s4_short_reset``
+     - ``r5_r6_s4_resets``
 
 Checked and found sound
 -----------------------

@@ -215,8 +215,7 @@ Requests that meet
 
 The table gives the outcome wherever two requests can meet on one address or
 resource. Where the order is free, any outcome listed may occur and a test
-must accept each of them. The rows marked open are not fixed by the
-specification yet, and a test must not rely on them.
+must accept each of them.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +267,7 @@ specification yet, and a test must not rely on them.
        returns, and ``alarm`` changes only after its last word is taken. The
        new pass waits and starts when the stream ends. A further swap while
        it waits drops it and the newest pass waits in its place. A dropped
-       pass counts as not completed for its page in the epoch alias guard.
+       pass counts as ended early for its page in the epoch alias guard.
        ``PASS_CYCLES`` of a pass counts from its own swap.
      - ``OVERRUN_COUNT``
    * - A commit copied by the core before the cycle of a swap
@@ -277,24 +276,33 @@ specification yet, and a test must not rely on them.
        of its own slot.
      -
    * - A commit copied in the same cycle as a swap
-     - Open.
+     - The swap takes the committed registers as they were before the copy,
+       so the new configuration applies from the following swap.
      -
    * - A write to ``COMMIT`` or to registers 1 to 4 of node 0 while
        ``COMMIT`` bit 0 reads 1
-     - Open.
+     - The shadow register takes the write at once. The commit in progress
+       carries the values of its start, held in a transfer register. A write
+       to ``COMMIT`` starts one more commit after it, which carries the new
+       values.
      -
    * - A ring read and a status copy into the ring registers
      - The order is free. A read returns the byte of one copy, either the
        one before or the one after. ``PASS_CYCLES_LO`` and ``PASS_CYCLES_HI``
-       are read in two frames, so the two bytes can come from different
-       copies. Whether they can is open.
+       are read in two frames, but a read of ``PASS_CYCLES_LO`` latches
+       the high byte of the same copy, which the next read of
+       ``PASS_CYCLES_HI`` returns.
      -
    * - The refresh request after a core reset and a commit already in
        progress
-     - Open.
+     - The first copy that the core makes after its reset satisfies the
+       refresh, whatever started it. It loads both the committed and the
+       working configuration.
      -
    * - A ring reset during a commit handshake
-     - Open.
+     - The ring domain waits until it sees the core's acknowledge low, then
+       commits the default values once. The core keeps what it copied last
+       until that commit arrives.
      -
    * - ``rst_n`` falling in a cycle with ``lane_tvalid`` or ``res_tvalid``
        high

@@ -85,19 +85,6 @@
       fail($sformatf("%s: no result within %0d cycles", what, cycles));
   endtask
 
-  // The model counts every aborted pass against its page. The alias guard
-  // clears a page's count once every slice has sent rb_last, and that
-  // readback has left the page clean, so we correct both models by hand for
-  // a pass aborted in the median engine.
-  function automatic void readback_completed(int epoch);
-    ahm_ref models [2] = '{model, model_other_phase};
-    int first = row_index(epoch & 1, 0, 0);
-    foreach (models[k]) begin
-      models[k].incomplete[epoch & 1] = 0;
-      for (int r = first; r < first + ANTENNAS * SUBBANDS; r++) models[k].memory[r] = zero_record();
-    end
-  endfunction
-
   // Configuration
 
   task automatic write_config(config_t c);
@@ -298,7 +285,6 @@
 
   task automatic test_r3_r4_epochs();
     order_t order = stimulus::identity_order();
-    int median_epoch;
     watchdog_cycles = 250000;
     stim.null_period = 0;
     reset_all();
@@ -354,28 +340,26 @@
     expect_results(5);
     check_status();
 
-    // A pass aborted after its readback has completed leaves its page clean
-    // and its count at zero. With idle lanes the readback takes about 2,100
+    // A pass aborted in the median engine has read its page, but it still
+    // counts as ended early. With idle lanes the readback takes about 2,100
     // cycles and the median engine at least 1,440 more with 16 compare
     // units, so a swap 3,000 cycles after slot 9's meets its pass in the
     // median engine. The one-RE slots 11 and 12 then abort passes in
-    // readback, which leaves page 1 at a count of one, and slot 13 (page 1,
-    // epoch 1 like slot 9) must give results.
+    // readback, which takes page 1 to a count of two, so slot 13 (page 1,
+    // epoch 1 like slot 9) is unclean and gives no result.
     send_slot(order, 3);
     flush_lanes();
-    median_epoch = model.last_pass.epoch;
     repeat (3000) @(posedge clk);
     send_re(order, 0, 1, 1, 1);
     flush_lanes();
-    readback_completed(median_epoch);
     send_re(order, 0, 1, 1, 1);
     send_re(order, 0, 1, 1, 1);
     for (int re = 0; re < 39; re++) send_re(order, re);
     wait_pass();
     send_re(order, 39, 1, 1);
     flush_lanes();
-    check_equal("model slot 13 unclean", model.last_pass.unclean, 0);
-    wait_pass_within(30000, "slot 13 after a pass aborted in the median engine");
+    check_equal("model slot 13 unclean", model.last_pass.unclean, 1);
+    wait_unclean_readback();
     check_status();
   endtask
 
