@@ -16,7 +16,13 @@ proc input {file} {
     return $file
 }
 
-# Libraries
+# Views
+# OpenROAD links a netlist only with the technology and cell LEFs read.
+read_lef [input $::env(TECH_LEF)]
+foreach lef [concat $::env(CELL_LEFS) $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef $::env(PLATFORM_DIR)/lef/fakeram7_64x21.lef] {
+    read_lef [input $lef]
+}
+
 # One corner a session, as sign-off times them, so that the port budgets
 # count from this corner's clock arrival alone. The SRAMs have a typical
 # view only, which stands in at both corners.
