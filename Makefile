@@ -127,11 +127,15 @@ final: route
 	$(call stage,final,$(BUILD)/route.odb $(LIB_COMMON) $(FLOW_LIB)/final.tcl $(GDS_FILES), \
 		$(PNR) $(FLOW_LIB)/final.tcl && $(merge_gds))
 
-# Partition views for the top, from the placed database or, with ABSTRACT_FROM=final, the final one
+# Partition views for the top, from the placed layout or, with ABSTRACT_FROM=final, the final one.
+# OpenROAD writes them from the DEF, because its timing is the one that sign-off
+# uses: the router's own read the statistics partition's slowest path 134 ps
+# later on the same parasitics, which made its view fail the top's period.
 ABSTRACT_FROM ?= place
 abstract: $(ABSTRACT_FROM)
-	$(call stage,abstract,$(BUILD)/$(ABSTRACT_FROM).odb $(SDC_FUNC) $(LIB_COMMON) $(FLOW_LIB)/abstract.tcl, \
-		for corner in ss ff tt; do CORNER=$$corner STAGE=$(ABSTRACT_FROM) $(PNR) $(FLOW_LIB)/abstract.tcl || exit 1; done)
+	$(call stage,abstract,$(BUILD)/$(ABSTRACT_FROM).def $(SDC_FUNC) $(LIB_COMMON) $(FLOW_LIB)/abstract.tcl, \
+		for corner in ss ff tt; do CORNER=$$corner STAGE=$(ABSTRACT_FROM) \
+			openroad -no_splash -exit -threads $(THREADS) $(FLOW_LIB)/abstract.tcl || exit 1; done)
 
 # Picture of the latest placed database
 image: place

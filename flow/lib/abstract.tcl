@@ -1,6 +1,5 @@
 # Views of a partition for the top
 
-source $::env(FLOW_LIB)/report.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD)
 set stage $::env(STAGE)
@@ -17,7 +16,7 @@ set name [string toupper $corner]
 foreach lib [concat $::env(LIBS_$name) $::env(MACRO_LIBS_$name)] {
     read_liberty $lib
 }
-read_db $build/$stage.odb
+read_def $build/$stage.def
 
 # The driving cells of the constraints name the slow library and would be
 # counted into every arc of the view, so they are left out.
@@ -40,11 +39,20 @@ read_sdc $out/$level.views.sdc
 if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }
+
+# A routed stage is extracted with the kit's rules and via resistances, as
+# sign-off does, so that the clock latency and the arcs of the view are those
+# of the routed wires.
 source $::env(PLATFORM_DIR)/setRC.tcl
-# A routed database is extracted, so that the clock latency of the view is
-# that of the routed tree and not of the placement estimate.
 if {$stage in {route final}} {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set tech [ord::get_db_tech]
+    foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        [$tech findLayer $via] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $out/$level.spef
+    read_spef $out/$level.spef
 } else {
     estimate_parasitics -placement
 }
