@@ -224,7 +224,7 @@ proc lockup_latch {block chain source partition} {
     set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] "scan_lockup_$chain"]
     [$latch findITerm CLK] connect $clock
     [$latch findITerm D] connect $source
-    set output [odb::dbNet_create $block "scan_lockup_$chain"]
+    set output [odb::dbNet_create $block "scan_lockup_${chain}_q"]
     [$latch findITerm Q] connect $output
     place_beside_pin $block $latch $partition $source
     return $output
