@@ -68,6 +68,16 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring -max 3000 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 
+# Each lockup latch passes a partition's chain to the top's own flops, which
+# may stand 900 um away, in the half period while the clock is low. Only
+# shifting uses that path: scan_en is 0 here, so no scan flop takes its SI
+# input, as the equivalence proof with scan_en held at 0 shows. The shift mode
+# times these paths at its own period. The latches exist from placement on.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+    set_false_path -setup -from $lockup_latches
+}
+
 # rst_n asserts asynchronously. It reaches the clears of the reset
 # synchronizers and gates lane_tready and res_tvalid at the ports, so it is
 # bounded to one clk period and has no hold check.

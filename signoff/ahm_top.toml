@@ -3,10 +3,12 @@ include = "signoff/ahm_top.limits.toml"
 design = "designs/ahm_top.json"
 
 # Stage of the layout and folder of the partitions' views, so that a check can
-# run on an earlier database (-D stage=place).
+# run on an earlier database (-D stage=place). The slice's build folder may
+# point at a copy of its final layout (-D slice_build=DIR).
 [vars]
 stage = "final"
 views = "abstract"
+slice_build = "build/ahm_slice"
 
 [files]
 synth = "build/ahm_top/synth.v"
@@ -63,9 +65,9 @@ name = "fakeram7_64x21"
 # hardened partitions
 [[macro]]
 name = "ahm_slice"
-lef = "build/ahm_slice/$views/ahm_slice.lef"
-gds = "build/ahm_slice/final.gds"
-lib = { slow = "build/ahm_slice/$views/ahm_slice_ss.lib", typical = "build/ahm_slice/$views/ahm_slice_tt.lib", fast = "build/ahm_slice/$views/ahm_slice_ff.lib" }
+lef = "$slice_build/$views/ahm_slice.lef"
+gds = "$slice_build/final.gds"
+lib = { slow = "$slice_build/$views/ahm_slice_ss.lib", typical = "$slice_build/$views/ahm_slice_tt.lib", fast = "$slice_build/$views/ahm_slice_ff.lib" }
 
 [[macro]]
 name = "ahm_stats"

@@ -55,17 +55,46 @@ foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
     $blockage setSoft
 }
 
+# Lane port region
+# The lane port registers are clocked through one gate, which the tree clocks
+# ahead of them by the depth of their own subtree, and its enable comes from
+# lane_tvalid within the port budget. Spread over 250 um of the north strip,
+# they gave a subtree of 300 ps and the enable missed by 114 ps, so the lane
+# port is held to the west band and the west end of the north strip.
+set lane_port {}
+foreach inst [$block getInsts] {
+    if {[string match "u_lane_port.*" [$inst getName]]} {
+        lappend lane_port $inst
+    }
+}
+if {![llength $lane_port]} {
+    error "floorplan: no cells of u_lane_port found"
+}
+set core [$block getCoreArea]
+set slice0_box [[lindex $slices 0] getBBox]
+set region [odb::dbRegion_create $block lane_port]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [$core yMin] [$slice0_box xMin] [$core yMax]
+odb::dbBox_create $region [$core xMin] [$slice0_box yMax] \
+    [expr {[$core xMin] + int($lane_port_reach * [$block getDbUnitsPerMicron])}] [$core yMax]
+set group [odb::dbGroup_create $region lane_port]
+foreach inst $lane_port {
+    $group addInst $inst
+}
+puts "floorplan: [llength $lane_port] cells of u_lane_port held to the west end"
+
 # Pins
 # Lanes and the reference enter on the west edge beside the crossbar, with
 # the clock in the middle and the scan inputs at the south end. Results and
-# alarms leave on the east edge, the scan outputs at its south end. The ring
+# alarms leave on the east edge. The scan outputs wait at its south end until
+# stitching moves each beside the end of its chain. The ring
 # enters at the west end of the north edge, where node 0 sits, and leaves at
 # the east end after node 5.
 lassign [die_box] die_x0 die_y0 die_x1 die_y1
 set height [expr {$die_y1 - $die_y0}]
 set width [expr {$die_x1 - $die_x0}]
 set middle [expr {$height / 2}]
-set lane_ports [lsearch -all -inline -not [ports_matching {lane_* ref_*}] lane_tready]
+set lane_ports [lsearch -all -inline -not -regexp [ports_matching {lane_* ref_*}] {^lane_tready$|^lane_tvalid$}]
 set half [expr {[llength $lane_ports] / 2}]
 spread_pins [ports_matching {scan_en scan_in*}] west 2 10 $pin_layer_horizontal
 spread_pins [lrange $lane_ports 0 [expr {$half - 1}]] west 12 [expr {$middle - 2}] $pin_layer_horizontal
@@ -83,4 +112,8 @@ spread_pins [ports_matching {ring_out*}] north [expr {$width - 24}] [expr {$widt
 # of their edges, about half the die from it.
 spread_pins rst_n north [expr {$width / 2 - 0.5}] [expr {$width / 2 + 0.5}] $pin_layer_vertical
 spread_pins lane_tready west [expr {$height - 4}] [expr {$height - 3}] $pin_layer_horizontal
+
+# lane_tvalid and the ready register behind lane_tready together enable the
+# clock gate of the lane port registers, so the two pins stand side by side.
+spread_pins lane_tvalid west [expr {$height - 7}] [expr {$height - 6}] $pin_layer_horizontal
 spread_pins res_tvalid east [expr {$height - 4}] [expr {$height - 3}] $pin_layer_horizontal

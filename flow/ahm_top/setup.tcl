@@ -12,6 +12,9 @@ set south_strip 15.0
 set west_band 16.0
 set east_band 16.0
 
+# The lane port stays within this distance of the west edge of the core.
+set lane_port_reach 80.0
+
 # Rows stop this far from a partition.
 set macro_halo {1.0 1.08}
 
@@ -26,6 +29,9 @@ set power_straps {
 }
 set supply_pin_layer M7
 set macro_grid_layers {M6 M7}
+# The tool's V6 arrays put cuts 34 nm apart where the kit's deck wants 45, so
+# the M6 to M7 vias get a pitch of 78 nm, in the macro grid too.
+set via_cut_pitch {M6-M7 0.078}
 set tap_distance 25
 
 # Routing layers
@@ -48,9 +54,12 @@ set scan_domains {clk {0 1 2 3 4 5 6} ring_clk {7}}
 set place_density 0.5
 
 # Timing repair
-# The partitions are timed by their views here, which read hold a few ps
-# better than flat timing does, so the top keeps 10 ps in hand.
-set hold_margin 10
+# Hold repair keeps 30 ps in hand. Input ports are timed from the registers'
+# mean clock arrival, which sign-off takes at each corner alone and layout over
+# both corners at once, and the lane port registers clocked latest missed hold
+# by 10 ps at sign-off with 10 ps kept here. The partitions' views also read
+# hold a few ps better than flat timing does.
+set hold_margin 30
 
 # Routing
 set routing_adjustment 0.25
