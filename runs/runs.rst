@@ -16,4 +16,8 @@ ahm_slice route 2 routing         +18.1  0      +10.9  42 gcell edges    0      
 ahm_slice final 1 sign-off layout +43.2  0      +9.1   (as route 2)      0       26,276     ``ahm_slice_final_1.rst``
 ahm_slice final 2 sign-off layout +33.0  0      +9.1   8 gcell edges     0       26,169     ``ahm_slice_final_2.rst``
 ahm_slice final 3 routing         +16.7  0      +11.7  22 gcell edges    0       26,062     ``ahm_slice_structure_1.rst``
+ahm_stats place 1 placement       +52.2  0      -5.9   0.10 (placement)  (none)  5,855      ``ahm_stats_place_1.rst``
+ahm_stats final 1 sign-off, whole +31.7  0      +9.8   7 gcell edges     0       5,946      ``ahm_stats_final_1.rst``
+ahm_top place 1   placement       +23.9  0      +5.1   0.100 (placement) (none)  161,966    ``ahm_top_place_1.rst``
+ahm_top place 2   placement       -11.1  -2943  +3.1   0.100 (placement) (none)  161,049    ``ahm_top_place_2.rst``
 ================= =============== ====== ====== ====== ================= ======= ========== =============================
