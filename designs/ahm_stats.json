@@ -69,7 +69,9 @@
       "+test=r3_r4_epochs",
       "+test=r5_r6_s4_resets",
       "+test=r7_windows",
-      "+test=s1_s2_s3_passes"
+      "+test=s1_s2_s3_passes",
+      "+test=subbands",
+      "+test=panel"
     ],
     "instance": "dut.u_stats"
   },

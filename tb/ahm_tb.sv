@@ -578,6 +578,7 @@ module ahm_tb;
 
   `include "ahm_tb_tests.svh"
   `include "ahm_tests_review.svh"
+  `include "ahm_tests_limits.svh"
 
   task automatic run_test(string name);
     case (name)
@@ -586,6 +587,8 @@ module ahm_tb;
       "backpressure": test_backpressure();
       "clip":         test_clip();
       "violations":   test_violations();
+      "subbands":     test_subbands();
+      "panel":        test_panel();
       "r1_r2_banks":     test_r1_r2_banks();
       "r3_r4_epochs":    test_r3_r4_epochs();
       "r5_r6_s4_resets": test_r5_r6_s4_resets();
