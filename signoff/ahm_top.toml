@@ -82,6 +82,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped for scan flops and joined to the partitions' chains in layout; the RTL ties scan_out low"
 
+# lockup latches and unused lane bits
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "layout puts a lockup latch, open while clk is low, where each top scan chain leaves the partitions for the top's own flops, so that the two clock trees cannot race while shifting"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "lane_tdata[12]", "lane_tdata[13]", "lane_tdata[14]", "lane_tdata[15]", "lane_tdata[28]", "lane_tdata[29]",
+    "lane_tdata[30]", "lane_tdata[31]", "lane_tdata[44]", "lane_tdata[45]", "lane_tdata[46]", "lane_tdata[47]",
+    "lane_tdata[60]", "lane_tdata[61]", "lane_tdata[62]", "lane_tdata[63]", "lane_tdata[76]", "lane_tdata[77]",
+    "lane_tdata[78]", "lane_tdata[79]", "lane_tdata[92]", "lane_tdata[93]", "lane_tdata[94]", "lane_tdata[95]",
+    "lane_tdata[108]", "lane_tdata[109]", "lane_tdata[110]", "lane_tdata[111]", "lane_tdata[124]", "lane_tdata[125]",
+    "lane_tdata[126]", "lane_tdata[127]", "lane_tdata[140]", "lane_tdata[141]", "lane_tdata[142]", "lane_tdata[143]",
+    "lane_tdata[156]", "lane_tdata[157]", "lane_tdata[158]", "lane_tdata[159]", "lane_tdata[172]", "lane_tdata[173]",
+    "lane_tdata[174]", "lane_tdata[175]", "lane_tdata[188]", "lane_tdata[189]", "lane_tdata[190]", "lane_tdata[191]",
+    "lane_tdata[204]", "lane_tdata[205]", "lane_tdata[206]", "lane_tdata[207]", "lane_tdata[220]", "lane_tdata[221]",
+    "lane_tdata[222]", "lane_tdata[223]", "lane_tdata[236]", "lane_tdata[237]", "lane_tdata[238]", "lane_tdata[239]",
+    "lane_tdata[252]", "lane_tdata[253]", "lane_tdata[254]", "lane_tdata[255]",
+]
+reason = "each lane carries 12-bit I in bits 11:0 and 12-bit Q in bits 27:16 of its 32 bits; bits 15:12 and 31:28 of every lane are unused"
+
 # resets
 [[crossing]]
 scheme = "reset"
