@@ -82,33 +82,48 @@
   // where it moves the point at which a record stops taking samples. The
   // amplitudes below make every such move large. The last four REs that
   // subband 31 takes carry most of the slot's power and the REs after them
-  // far more. The 58 REs before those are what a counter stuck in subband 0
-  // would lose.
-  function automatic int edge_amplitude(int re, int cut);
+  // far more. The 31 W REs from 2047 on are what a counter stuck in
+  // subband 0 would lose.
+  function automatic int edge_amplitude(int re, int width);
+    int cut = 31 * width + COUNT_MAX;
     if (re >= cut) return 2047;
     if (re >= cut - 4) return 1000;
-    if (re >= cut - 62) return 40;
+    if (re >= COUNT_MAX) return 40;
     return 2;
   endfunction
 
   task automatic test_subbands();
-    int cut;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 200000;
     reset_all();
 
-    // Slot 1 with a width of 2, written but not committed before a core
+    // Slot 1 with a width of 1, written but not committed before a core
     // reset alone, so that it reaches the core with the refresh and applies
-    // from the first beat. The first REs have random gaps between beats.
-    ring_write(0, 1, 2);
+    // from the first beat
+    ring_write(0, 1, 1);
     reset_core_alone(20);
-    lane_density_permille = 700;
-    cut = 31 * 2 + COUNT_MAX;
-    for (int re = 0; re < cut + 200; re++) begin
-      set_level(edge_amplitude(re, cut));
-      send_level_re(1024, 0, re == cut + 199, 0, (re < 64) ? -1 : 0);
+    for (int re = 0; re < 31 + COUNT_MAX + 39; re++) begin
+      set_level(edge_amplitude(re, 1));
+      send_level_re(1024, 0, 0, 0, 0);
     end
 
     // width of slot 2
+    ring_write(0, 1, 2);
+    commit_config();
+
+    send_level_re(1024, 0, 1, 1, 0);
+    wait_pass();
+    check_subband_n(model.finished[0], 0, 1, "width 1");
+    check_subband_n(model.finished[0], 31, COUNT_MAX, "width 1");
+
+    // Slot 2 with a width of 2. Its first REs have random gaps between
+    // beats.
+    lane_density_permille = 700;
+    for (int re = 0; re < 31 * 2 + COUNT_MAX + 200; re++) begin
+      set_level(edge_amplitude(re, 2));
+      send_level_re(1024, 0, re == 31 * 2 + COUNT_MAX + 199, 0, (re < 64) ? -1 : 0);
+    end
+
+    // width of slot 3
     ring_write(0, 1, 200);
     commit_config();
 
@@ -119,14 +134,14 @@
       send_level_re(1024, 0, re == 89, re == 89, 0);
     end
     wait_pass();
-    check_subband_n(model.finished[0], 0, 4, "width 2");
-    check_subband_n(model.finished[0], 31, COUNT_MAX, "width 2");
+    check_subband_n(model.finished[1], 0, 4, "width 2");
+    check_subband_n(model.finished[1], 31, COUNT_MAX, "width 2");
 
-    // width of slot 3
+    // width of slot 4
     ring_write(0, 1, 16);
     commit_config();
 
-    // Slot 2 with a width of 200: ten symbols of 210 REs put 2000 samples in
+    // Slot 3 with a width of 200: ten symbols of 210 REs put 2000 samples in
     // subband 0 and 100 in subband 1, so no record is full. The last 53 REs
     // are what a counter that never reached the width would lose.
     for (int symbol = 0; symbol < 10; symbol++)
@@ -135,10 +150,10 @@
         send_level_re(1024, 0, re == 209, symbol == 9 && re == 209, 0);
       end
     wait_pass();
-    check_subband_n(model.finished[1], 0, 2000, "width 200");
-    check_subband_n(model.finished[1], 1, 100, "width 200");
+    check_subband_n(model.finished[2], 0, 2000, "width 200");
+    check_subband_n(model.finished[2], 1, 100, "width 200");
 
-    // Slot 3 with a width of 16 and three REs in four null, so that N0
+    // Slot 4 with a width of 16 and three REs in four null, so that N0
     // totals pass 512
     lane_density_permille = 800;
     for (int re = 0; re < 700; re++) begin
@@ -146,9 +161,9 @@
       send_level_re(-2000, 700, re == 699, re == 699, -1);
     end
     wait_pass();
-    expect_results(3);
-    if (model.finished[2].totals[0].n0t < 512)
-      fail($sformatf("model N0 total of antenna 0 is %0d", model.finished[2].totals[0].n0t));
+    expect_results(4);
+    if (model.finished[3].totals[0].n0t < 512)
+      fail($sformatf("model N0 total of antenna 0 is %0d", model.finished[3].totals[0].n0t));
     check_status();
   endtask
 
