@@ -69,9 +69,11 @@ check-macro-power:
 	exit $$status
 
 # Flat timing of the top with every partition's netlist and parasitics, in
-# each mode at each corner. It runs in OpenROAD, whose timer is the one that
-# sign-off uses: the router's own gave the statistics partition 58 ps less
-# setup slack on the same netlist and parasitics.
+# each mode at each corner. It runs in OpenSTA, which keeps the partitions as
+# hierarchy, so that their parasitics meet the top's at their pins. OpenROAD
+# flattens the netlist and left 578 drivers at the partitions' edges without
+# parasitics, and the router's timer read the statistics partition 58 ps
+# slower than sign-off on the same netlist and parasitics.
 FLAT_TOP ?= ahm_top
 check-flat-timing:
 	@mkdir -p $(CHECKS)/flat
@@ -79,7 +81,7 @@ check-flat-timing:
 	for mode in func shift; do for corner in SS FF; do \
 		log=$(CHECKS)/flat/$(FLAT_TOP)_$${mode}_$$corner.log; \
 		SIGNOFF_OUT=$(SIGNOFF_OUT) FLAT_TOP=$(FLAT_TOP) FLAT_REPORTS=$(CHECKS)/flat/$(FLAT_TOP) MODE=$$mode CORNER=$$corner \
-			timeout $(CHECK_TIMEOUT) openroad -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+			timeout $(CHECK_TIMEOUT) sta -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 		grep -E '^(PASS|FAIL)|^Error|flat_timing:' $$log || { echo "flat timing: no result in $$log"; status=1; }; \
 	done; done; \
 	exit $$status
