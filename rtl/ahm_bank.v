@@ -291,12 +291,14 @@ module ahm_bank (
         end
     end
 
-    // read and write never meet
-    always @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(enter_read && add_valid));
-            assert (!(update_valid && !read_slot));
-        end
-    end
+    // Read and write never meet. The checks wait until rst_n has been high for
+    // five edges, because before the first reset reaches the bank its
+    // pipeline holds whatever the flops powered up with.
+    property after_reset(check);
+        @(posedge clk) (rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)) |-> check;
+    endproperty
+
+    assert property (after_reset(!(enter_read && add_valid)));
+    assert property (after_reset(!(update_valid && !read_slot)));
 
 endmodule
