@@ -46,6 +46,35 @@ proc read_constraints {{sdc ""}} {
     set_dont_use $::env(DONT_USE)
 }
 
+# Port delays count from the register nearest the mean clock arrival, which
+# is picked when the constraints are read. Read them again once the wires are
+# known, or that register is picked from a tree without wires. The command
+# that brings the wires runs again after the constraints, whose loads would
+# otherwise be timed on the old parasitics.
+proc constraints_on_wires {args} {
+    uplevel #0 $args
+    read_constraints
+    set_propagated_clock [all_clocks]
+    uplevel #0 $args
+}
+
+# Routed wires extracted with the platform's rules and via resistances, as
+# sign-off extracts them. The LEF gives the cuts no resistance.
+proc extract_wires {spef} {
+    global platform
+    if {![info exists ::extraction_corner]} {
+        set tech [ord::get_db_tech]
+        foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+            [$tech findLayer $via] setResistance $ohms
+        }
+        define_process_corner -ext_model_index 0 X
+        set ::extraction_corner X
+    }
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
 # A fresh netlist from synthesis, or the database of an earlier stage
 proc load_netlist {netlist} {
     read_views
@@ -82,6 +111,17 @@ proc save_stage {stage} {
 # back everywhere else. With them the slice took half as many hold cells.
 proc free_delay_cells {} {
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
+
+# Fill of each threshold flavour, since a gap takes the implant of its neighbours
+proc filler_cells {} {
+    set fillers {}
+    foreach vt {R L SL} {
+        foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+            lappend fillers ${cell}_ASAP7_75t_$vt
+        }
+    }
+    return $fillers
 }
 
 proc routing_layers {} {

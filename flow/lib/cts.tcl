@@ -11,12 +11,9 @@ set_propagated_clock [all_clocks]
 
 # Port delays follow the tree from here on
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-
+constraints_on_wires estimate_parasitics -placement
 free_delay_cells
 
-estimate_parasitics -placement
 repair_clock_nets
 repair_design
 repair_timing -setup -skip_pin_swap

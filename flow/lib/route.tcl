@@ -6,10 +6,10 @@ load_stage cts
 routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$top_routing_layer $routing_adjustment
 
+global_route -congestion_report_file $build/reports/route.congestion.rpt
+constraints_on_wires estimate_parasitics -global_routing
 free_delay_cells
 
-global_route -congestion_report_file $build/reports/route.congestion.rpt
-estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -19,14 +19,7 @@ global_route -end_incremental
 detailed_route -output_drc $build/reports/route.drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $top_routing_layer
 
-# Fill of each threshold flavour, since a gap takes the implant of its neighbours
-set fillers {}
-foreach vt {R L SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend fillers ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fillers
+filler_placement [filler_cells]
 check_placement -verbose
 
 estimate_parasitics -global_routing
