@@ -84,7 +84,7 @@ endef
 
 LIB_COMMON = $(FLOW_LIB)/common.tcl $(FLOW_LIB)/report.tcl $(FLOW)/setup.tcl
 
-.PHONY: synth partition-views floorplan place cts route final abstract image \
+.PHONY: synth partition-views floorplan place cts route final eco abstract image \
 	ci-place check-place check-floorplan equivalence early signoff clean-level
 
 synth:
@@ -127,12 +127,26 @@ final: route
 	$(call stage,final,$(BUILD)/route.odb $(LIB_COMMON) $(FLOW_LIB)/final.tcl $(GDS_FILES), \
 		$(PNR) $(FLOW_LIB)/final.tcl && $(merge_gds))
 
+# Timing ECO of a level whose config.mk sets TIMING_ECO: hold and setup mended on
+# extracted wires of the routed database. It writes the final stage's files
+# again, and the GDS from them, so sign-off, the partition views and the top
+# take the ECO'd layout. ECO_PARASITICS=DIR reads a sign-off run's SS.spef and
+# FF.spef of the routed layout in place of the flow's own extraction.
+ECO_PARASITICS ?=
+eco_spefs = $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
+eco: final
+ifneq ($(TIMING_ECO),)
+	$(call stage,eco,$(BUILD)/route.odb $(BUILD)/final.stamp $(LIB_COMMON) $(FLOW_LIB)/eco.tcl \
+		$(FLOW)/eco.tcl $(eco_spefs) $(GDS_FILES), \
+		ECO_PARASITICS=$(ECO_PARASITICS) $(PNR) $(FLOW_LIB)/eco.tcl && $(merge_gds))
+endif
+
 # Partition views for the top, from the placed layout or, with ABSTRACT_FROM=final, the final one.
 # OpenROAD writes them from the DEF, because its timing is the one that sign-off
 # uses: the router's own read the statistics partition's slowest path 134 ps
 # later on the same parasitics, which made its view fail the top's period.
 ABSTRACT_FROM ?= place
-abstract: $(ABSTRACT_FROM)
+abstract: $(if $(filter final,$(ABSTRACT_FROM)),eco,$(ABSTRACT_FROM))
 	$(call stage,abstract,$(BUILD)/$(ABSTRACT_FROM).def $(SDC_FUNC) $(LIB_COMMON) $(FLOW_LIB)/abstract.tcl, \
 		for corner in ss ff tt; do CORNER=$$corner STAGE=$(ABSTRACT_FROM) \
 			openroad -no_splash -exit -threads $(THREADS) $(FLOW_LIB)/abstract.tcl || exit 1; done)
@@ -163,9 +177,10 @@ early_input = $(if $(filter synth,$(EARLY_FROM)),$(BUILD)/synth.v,$(BUILD)/$(EAR
 early: $(EARLY_FROM)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(early_input)
 
-# The top's floorplan builds each partition to its final stage and views
+# The top's floorplan builds each partition to its final stage, ECO included,
+# and its views
 signoff:
-	$(MAKE) final LEVEL=ahm_top ABSTRACT_FROM=final
+	$(MAKE) eco LEVEL=ahm_top ABSTRACT_FROM=final
 	@status=0; for level in $(LEVELS); do \
 		$(MAKE) check-floorplan LEVEL=$$level CHECK_STAGE=final || status=1; \
 		signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
