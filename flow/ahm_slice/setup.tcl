@@ -5,9 +5,9 @@ set site asap7sc7p5t
 set utilization 0.56
 set core_margin 1.08
 set bank_channel 16.0
-# The core height follows the netlist until RTL freeze, when the row count of
-# that synthesis is written here and the outline stays.
-set core_rows {}
+# The core height followed the netlist until RTL freeze. It is now held at
+# the row count of that synthesis, 488 rows of 0.27 um.
+set core_rows 488
 # Share of the height beside the macros that goes to the north strip, where the
 # lane arithmetic and the update crossbar sit; the south strip holds the readback.
 set north_share 0.6
