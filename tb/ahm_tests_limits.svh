@@ -39,17 +39,26 @@
 
   // Core reset alone with idle lanes. The ring keeps its shadow registers,
   // and the refresh commit after the reset loads them into the core.
+  // lane_tready cannot rise before the release has passed its synchronizer,
+  // the reset has been stretched by 64 cycles and every bank has written its
+  // 256 rows in alternate cycles, 1 + 64 + 511 cycles after rst_n rises.
+  localparam int READY_CYCLES_MIN = 1 + 64 + 511;
+
   task automatic reset_core_alone(int low_cycles);
+    longint release_cycle;
     flush_lanes();
     @(negedge clk);
     rst_n = 1'b0;
     repeat (low_cycles) @(negedge clk);
     rst_n = 1'b1;
+    release_cycle = cycle;
     model.core_reset(shadow);
     model_other_phase.core_reset(shadow);
     alarm_due = -1;
     pass_cycles.delete();
     wait_ready();
+    if (cycle - release_cycle < READY_CYCLES_MIN)
+      fail($sformatf("lane_tready rose %0d cycles after rst_n", cycle - release_cycle));
   endtask
 
   // A configuration check means nothing unless a configuration that
