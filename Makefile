@@ -184,7 +184,9 @@ signoff:
 	@status=0; for level in $(LEVELS); do \
 		$(MAKE) check-floorplan LEVEL=$$level CHECK_STAGE=final || status=1; \
 		signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
-	done; exit $$status
+	done; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 clean-level:
 	rm -rf $(BUILD)
