@@ -393,7 +393,8 @@ healthy ones raises its alarm.
 
 Three ``fakeram7_64x21`` macros hold the metrics, addressed by antenna:
 metrics 0 and 1, metrics 2 and 3, and metric 4 with the five flags in bits
-14:10. The first two have the valid bit in bit 20.
+14:10. Each has the valid bit in bit 20, and the result stream reads it from
+the third.
 
 Outlier test
 ~~~~~~~~~~~~
@@ -534,6 +535,12 @@ ring                resets the shadow registers and ring nodes, then commits    
 
 Because the refresh request is a level held until satisfied, a core reset of
 any length gets a fresh commit.
+
+``lane_tready`` cannot rise sooner than 576 ``clk`` cycles after ``rst_n``
+rises: two for the synchronizer, 64 for the stretch, and 512 for the bank
+clear, which writes the 256 rows in alternate cycles. The refresh copy takes a
+few ``ring_clk`` cycles and usually ends first. The design as built rises 590
+cycles after ``rst_n`` in the workload run.
 
 Modes
 ~~~~~

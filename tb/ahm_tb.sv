@@ -569,8 +569,12 @@ module ahm_tb;
       // slot-end beat to the edge that sees the last word. The statistics
       // partition counts from its own cfg_swap to its own res_tvalid, so
       // the registers between it and the ports shorten the count a little.
-      if (reported > measured || reported < measured - 8)
+      if (measured > 65535 + 8) begin
+        if (reported != 65535)
+          fail($sformatf("PASS_CYCLES %0d after a pass of %0d cycles, saturated value expected", reported, measured));
+      end else if (reported > measured || reported < measured - 8) begin
         fail($sformatf("PASS_CYCLES %0d against %0d measured", reported, measured));
+      end
     end
   endtask
 
