@@ -84,7 +84,7 @@ endef
 
 LIB_COMMON = $(FLOW_LIB)/common.tcl $(FLOW_LIB)/report.tcl $(FLOW)/setup.tcl
 
-.PHONY: synth partition-views floorplan place cts route final eco abstract image \
+.PHONY: ci synth partition-views floorplan place cts route final eco abstract image \
 	ci-place check-place check-floorplan equivalence early signoff clean-level
 
 synth:
@@ -156,6 +156,10 @@ image: place
 	openroad -no_splash -exit -threads $(THREADS) scripts/image.tcl > $(BUILD)/logs/image.log 2>&1
 
 # Continuous integration: placement, its checks, the floorplan targets and the proof
+# Checks of every landing, the README's test command
+ci:
+	bash scripts/ci.sh
+
 ci-place: place check-place check-floorplan equivalence
 
 check-place: place
