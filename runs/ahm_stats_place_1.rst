@@ -1,5 +1,5 @@
-ahm_stats: first placement
-==========================
+ahm_stats place 1: first placement
+==================================
 
 This run set the outline of the statistics partition from its first
 synthesis. The RTL was the draft in the working tree before its first commit,

@@ -1,5 +1,5 @@
-ahm_top: first floorplan and placement
-======================================
+ahm_top place 1: first floorplan and placement
+==============================================
 
 These runs tried the top's floorplan before the flow wrote partition views.
 We wrote a LEF and an SS, TT and FF model of each partition from its first

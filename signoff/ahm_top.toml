@@ -4,11 +4,15 @@ design = "designs/ahm_top.json"
 
 # Stage of the layout and folder of the partitions' views, so that a check can
 # run on an earlier database (-D stage=place). The slice's build folder may
-# point at a copy of its final layout (-D slice_build=DIR).
+# point at a copy of its final layout (-D slice_build=DIR), and each
+# partition's own sign-off report, which gives its power and verdict, may lie
+# elsewhere than the default (-D slice_report=FILE, -D stats_report=FILE).
 [vars]
 stage = "final"
 views = "abstract"
 slice_build = "build/ahm_slice"
+slice_report = "build/signoff/ahm_slice/report.json"
+stats_report = "build/signoff/ahm_stats/report.json"
 
 [files]
 synth = "build/ahm_top/synth.v"
@@ -68,12 +72,14 @@ name = "ahm_slice"
 lef = "$slice_build/$views/ahm_slice.lef"
 gds = "$slice_build/final.gds"
 lib = { slow = "$slice_build/$views/ahm_slice_ss.lib", typical = "$slice_build/$views/ahm_slice_tt.lib", fast = "$slice_build/$views/ahm_slice_ff.lib" }
+report = "$slice_report"
 
 [[macro]]
 name = "ahm_stats"
 lef = "build/ahm_stats/$views/ahm_stats.lef"
 gds = "build/ahm_stats/final.gds"
 lib = { slow = "build/ahm_stats/$views/ahm_stats_ss.lib", typical = "build/ahm_stats/$views/ahm_stats_tt.lib", fast = "build/ahm_stats/$views/ahm_stats_ff.lib" }
+report = "$stats_report"
 
 # scan
 [[inserted]]

@@ -47,7 +47,10 @@ set pin_layer_horizontal M4
 # Chains never mix clocks, so chain 7 takes the ring_clk flops alone and the
 # top's clk flops join chains 0 to 6 behind the partitions.
 set scan_chains 8
-set scan_exclude {}
+# The synchronizers' stages keep their asynchronous reset, and the kit has
+# no scan flop with one, so they stay out of the chains: 50 flops, whose
+# inputs and outputs are tested only through the logic around them.
+set scan_exclude {*_sync.stage*}
 set scan_domains {clk {0 1 2 3 4 5 6} ring_clk {7}}
 
 # Placement
