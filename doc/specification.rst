@@ -613,6 +613,25 @@ The die is 165,900 um2, of which the partitions take 117,900. The top's own
 by the tracks its buses need, not by its cells. The utilization target does
 not apply to the top.
 
+Outlines as built
+~~~~~~~~~~~~~~~~~
+
+The routed layouts of commit a55a5a0 give the outlines below. Each
+partition's core is sized so that its cells, taps and macros take about 56%
+of it (58.4% in the slice and 59.8% in the statistics partition after the
+tree and repair), and the die adds 1.08 um on each side. The top's die is
+the row of four slices and the statistics partition with 10 um channels
+between them, and the north and south strips. These areas are the goals on
+``die_area_um2`` for every later run.
+
+================= =================== =================== ==============
+level             die (um)            core (um)           die area (um2)
+================= =================== =================== ==============
+``ahm_slice``     199.962 x 133.920   197.802 x 131.760   26,778.9
+``ahm_stats``     79.434 x 79.110     77.274 x 76.950     6,284.0
+``ahm_top``       953.478 x 171.450   951.318 x 169.290   163,474.0
+================= =================== =================== ==============
+
 Tracks at the top
 ~~~~~~~~~~~~~~~~~
 
