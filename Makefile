@@ -182,11 +182,12 @@ early: $(EARLY_FROM)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(early_input)
 
 # The top's floorplan builds each partition to its final stage, ECO included,
-# and its views
+# and its views. Every later make call names the final views too, or the
+# partitions' views would be written again from their placed layouts.
 signoff:
 	$(MAKE) eco LEVEL=ahm_top ABSTRACT_FROM=final
 	@status=0; for level in $(LEVELS); do \
-		$(MAKE) check-floorplan LEVEL=$$level CHECK_STAGE=final || status=1; \
+		$(MAKE) check-floorplan LEVEL=$$level CHECK_STAGE=final ABSTRACT_FROM=final || status=1; \
 		signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \
