@@ -7,71 +7,105 @@ power, noise floor, IQ image, DC offset and reference correlation per antenna
 and subband over each slot. After every slot it reduces them to five
 log-domain metrics per antenna, flags each antenna whose metric stands apart
 from its 3x3 panel neighbours, and sends the results on a 64-bit AXI4-Stream
-and a 64-bit alarm vector. Four slices and a statistics partition are
-hardened on their own and placed in one top, with 35 SRAM macros in all.
+and a 64-bit alarm vector. Four slices (`ahm_slice`) and a statistics
+partition (`ahm_stats`) are hardened on their own and placed in one top
+(`ahm_top`), with 35 SRAM macros in all.
 
-The layout picture of `ahm_top` will be added as `runs/layout_top.png` once
-the top is routed.
+![ahm_top, routed: four slices, the statistics partition on the east, the north and south strips](runs/ahm_top.png)
 
-The design is not signed off. No target below has been measured yet.
+`ahm_top` as routed at commit a55a5a0 (supply straps hidden; `scripts/image.tcl`).
+
+## Where it stands
+
+Figures below come from the layouts rebuilt from clean at commit a55a5a0
+(the RTL, constraints and partition flows are those of commit 2081771), unless
+a row names another run. The RTL is frozen at commit 957c32a: from there on an
+RTL change needs a reason from a report, a review or a failing test, and says
+so in its commit.
+
+- `ahm_slice`: **SIGNOFF PASS**, the whole sign-off command (28 checks),
+  `runs/ahm_slice_signoff_1.rst`.
+- `ahm_stats`: **SIGNOFF PASS**, the whole sign-off command (28 checks).
+- `ahm_top`: **not signed off**. On the top layout of commit a55a5a0 only the `ir`
+  and `drc` checks were run, and both fail (`signoff/pending`). The last whole
+  top run (`runs/ahm_top_final_1.rst`, an earlier build of the same floorplan)
+  passed every timing, layout and function check but `ir`, `drc` and
+  `levels`.
+- The functional ECO has not started.
 
 ## Targets and results
 
-| target | required | measured | run | commit |
-|---|---|---|---|---|
-| core clock | 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C, 5% OCV, hold also at FF | not measured yet | | |
-| ring and scan shift clocks | 100 MHz | not measured yet | | |
-| clock uncertainty | setup 28 ps, hold 8 ps | not measured yet | | |
-| input budgets | lanes 380 ps, reference 470 ps, ring 4 ns | not measured yet | | |
-| output budgets | results 425 ps, alarms 500 ps, ring 4 ns | not measured yet | | |
-| SLVT cells | at most 28% | not measured yet | | |
-| utilization | 56% in each partition, rectangular outlines | not measured yet | | |
-| channels between partitions | at most 10 um | not measured yet | | |
-| routing layers | partitions to M6, top to M7 | not measured yet | | |
-| static IR drop | 3% per rail, 2% in each partition and 1% at the top | not measured yet | | |
-| throughput | 8 samples a cycle without stall | not measured yet | | |
-| statistics pass | within 40,000 cycles of a swap at the carrier's load | not measured yet | | |
-| latency | lane input to accumulator write in at most 12 cycles | not measured yet | | |
-| cells | slice 24,000, statistics partition 20,000, top 10,000 (estimates) | not measured yet | | |
-| outlines | slice 205 x 136 um, statistics 80 x 80 um, top 970 x 171 um (estimates) | not measured yet | | |
-| ECO | at most 150 cells added or moved per slice | not measured yet | | |
+| target | required | measured | run |
+|---|---|---|---|
+| core clock | 0.943 ns at SS, hold at FF, 5% OCV | slice setup +27.3 ps, hold +9.8 ps; stats setup +30.4 ps, hold +10.1 ps (sign-off) | whole sign-off, a55a5a0 |
+| core clock, top | as above | flow: setup +22.8 ps, hold +20.6 ps; last sign-off of the top +77.5 / +4.7 ps | flow final report, a55a5a0; `ahm_top_final_1.rst` |
+| throughput | 8 samples a cycle | 8.0 (bench `FIGURE samples_per_cycle`) | bench in sign-off, a55a5a0 |
+| statistics pass | at most 40,000 cycles | 8,555 cycles | bench in sign-off, a55a5a0 |
+| latency, lane to bank write | at most 12 cycles | 11 to 12 cycles | `make checks`, a55a5a0 |
+| SLVT share | at most 28% | slice 11.0%, stats 4.6%, top 8.4% of cells | `make check-floorplan CHECK_STAGE=final` at each level, a55a5a0 |
+| utilization | 56% per partition | slice 58.36%, stats 59.83% (after tree and repair) | `make check-floorplan CHECK_STAGE=final`, a55a5a0 |
+| channels | at most 10 um | 4 x 9.99 um | `make check-floorplan LEVEL=ahm_top CHECK_STAGE=final`, a55a5a0 |
+| outlines | rectangles | slice 199.962 x 133.920 um, stats 79.434 x 79.110 um, top 953.478 x 171.450 um | `doc/specification.rst`, Outlines as built |
+| routing layers | partitions M6, top M7 | met | sign-off `routing` (partitions), floorplan check (top) |
+| static IR drop | 2% per partition, 1% top | partitions pass; top VDD **1.039%**, VSS 0.984% | sign-off `ir`, a55a5a0 |
+| DRC | clean | partitions pass; top **40 M4.S.2 markers** | sign-off `drc`, a55a5a0 |
+| SRAM power | 3 mW and 0.4 mW per macro assumed | 3.004 to 3.015 mW per 256x128, 2.40 mW per 64x21 | `make checks`, a55a5a0 |
+| cells (estimates) | slice 24,000, stats 20,000, top 10,000 | synthesis 20,152, 19,022, 7,668 | sign-off `size` |
+| power | (none locked) | slice 33.0 mW, stats 15.6 mW | sign-off, a55a5a0 |
+| ECO | at most 150 cells per slice | not started | |
 
-## Status
+## Closed and open
 
 Closed:
 
-- The plan's design review. Every finding is fixed in the specification or
-  found to be handled by it (`doc/design_review.rst`).
-- The specification with its derived sizes and margins, floorplan, clocking
-  and power plan, the interface with the port tables of every level, and the
-  integration notes.
+- Specification, interface, integration notes and the design review with
+  every finding (R1 to R9, S1 to S4) tied to a bench run (`doc/`).
+- RTL of every level, the reference model and the self-checking bench (12
+  runs, BENCH PASS in Verilator and in the simulator); coverage 99.5% of
+  lines and 99.1% of branches; mutant scores pass at every level.
+- Both partitions routed to GDS and signed off whole (SIGNOFF PASS).
+- The project's own checks: scan shift through every chain of the routed
+  netlists of all three levels, four-state reset, latency, SRAM power, and
+  the floorplan and scan targets.
 
-Open:
+Open (each with its figure in `signoff/pending`):
 
-- The RTL, the reference model and the testbench are being written.
-- Constraints, synthesis, layout, sign-off, the ECO and the hand-off views
-  have not run yet.
-- A few cases where requests meet are not fixed by the specification yet.
-  They are marked open in the interface document.
+- Top IR drop: VDD 1.039% against 1%, at the centre of `u_slice1`, where the
+  slices' own power enters the top's grid. Halving the M7 strap pitch to
+  5.4 um was tried on this layout and made it worse (2.07% at a clock buffer
+  in the north strip), so it was taken back; the cause is not yet read.
+- Top DRC: 40 M4.S.2 markers near (603, 86) um, cause not yet read.
+- Top `levels` and a whole top sign-off on the layout of commit a55a5a0: not run.
+- Flat timing across the hierarchy (`scripts/flat_timing.tcl`) needs the
+  top's whole sign-off folder and failed for want of it on commit a55a5a0.
+  Its last run before failed only on the lockup latches' net names, which
+  commit 91eae5b mended; it has not passed yet.
+- The functional ECO (`eco/` patch, frozen configuration) has not started.
+- Surviving mutants, listed by the sign-off `mutants` check (for example
+  stats survivors 6, 9, 10, 16 and 103), still want better tests.
 
 ## Tools
 
-The sign-off command `signoff` judges every level. Synthesis, place and
-route, simulation and equivalence checking use the tools listed, with their
-versions and the step each one runs, in `tools/README.rst`. Pictures and the
-GDS merge use the open tools (OpenROAD and KLayout). The ASAP7 kit and its
-SRAM macros are read where they are installed and are never copied into the
-repository.
+The sign-off command `signoff` is required: it judges every level and
+compares the locked limits itself. Synthesis, place and route, simulation
+and equivalence checking use the tools listed, with their versions and the
+step each one runs, in `tools/README.rst`. Pictures and the GDS merge use
+OpenROAD and KLayout. The ASAP7 kit and its SRAM macros are read where they
+are installed and are never copied into the repository.
 
 ## Running
 
 ```sh
-bash .ci/run      # the CI checks
-make signoff      # every level from a clean checkout to GDS, the ECO included, then sign-off
+make ci           # the test command: what CI (.ci/run) calls
+make signoff      # every level from a clean checkout to GDS, the ECO stage included, then sign-off and the own checks
 ```
 
-Generated files go to `build/`, a link to `/var/cache/quemado/build` that is
-not committed.
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at
+every level, the slice's flow through placement with its checks and the
+equivalence proof, `signoff run --early` at every level, and the floorplan
+and scan checks. Generated files go to `build/`; make it a link to a folder
+outside the checkout before the first run, for example
+`mkdir -p /var/cache/quemado/build && ln -s /var/cache/quemado/build build`.
 
 ## Layout of the repository
 
@@ -79,14 +113,12 @@ not committed.
 |---|---|
 | `rtl/` | Verilog, one module a file, with wrappers for SRAMs, clock gates and synchronizers |
 | `model/` | reference model |
-| `tb/` | top-level testbench, runs selected with `+test=NAME` |
-| `tests/cases/` | test inputs the project writes |
+| `tb/` | top-level testbench, runs selected with `+test=NAME`, and the scan, reset and latency benches |
 | `constraints/` | SDC per level and mode |
 | `flow/` | floorplan, power grid, placement, clock tree, routing and ECO scripts per level |
-| `designs/`, `signoff/` | sign-off configuration and limits per level |
+| `designs/`, `signoff/` | sign-off configuration, limits and pending list per level |
 | `scripts/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools |
-| `eco/` | the ECO's RTL and test patches (to come) |
 | `doc/` | specification, interface, design review and integration notes |
-| `runs/` | table and records of the runs that decided something |
+| `runs/` | table and records of the runs that decided something, layout pictures |
 | `.ci/` | the CI script |
