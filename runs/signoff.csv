@@ -1,4 +1,18 @@
 name,figure,value
+ahm_slice,bench_samples_per_cycle,8
+ahm_slice,bench_stats_pass_cycles,8555
+ahm_slice,cell_area_um2,3871.69
+ahm_slice,core_area_um2,26062.4
+ahm_slice,die_area_um2,26778.9
+ahm_slice,excepted_endpoints,0
+ahm_slice,exceptions,2
+ahm_slice,hold_slack_ns,0.00984
+ahm_slice,period_ns,0.943
+ahm_slice,power_mw,32.9622
+ahm_slice,setup_slack_ns,0.027323
+ahm_slice,synth_cells,20152
+ahm_slice,timed_endpoints,22022
+ahm_slice,wire_length_um,267794
 ahm_stats,bench_samples_per_cycle,8
 ahm_stats,bench_stats_pass_cycles,8555
 ahm_stats,cell_area_um2,3339.08
@@ -13,3 +27,18 @@ ahm_stats,setup_slack_ns,0.031695
 ahm_stats,synth_cells,19022
 ahm_stats,timed_endpoints,18316
 ahm_stats,wire_length_um,106231
+ahm_top,bench_samples_per_cycle,8
+ahm_top,bench_stats_pass_cycles,8555
+ahm_top,cell_area_um2,2062.82
+ahm_top,core_area_um2,161049
+ahm_top,die_area_um2,163474
+ahm_top,excepted_endpoints,839
+ahm_top,exceptions,19
+ahm_top,hold_slack_ns,0.004742
+ahm_top,max_delays_ns,10.943
+ahm_top,period_ns,0.943
+ahm_top,power_mw,155.241
+ahm_top,setup_slack_ns,0.077479
+ahm_top,synth_cells,7668
+ahm_top,timed_endpoints,12719
+ahm_top,wire_length_um,427818
