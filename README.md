@@ -74,7 +74,13 @@ Open (each with its figure in `signoff/pending`):
   slices' own power enters the top's grid. Halving the M7 strap pitch to
   5.4 um was tried on this layout and made it worse (2.07% at a clock buffer
   in the north strip), so it was taken back; the cause is not yet read.
-- Top DRC: 40 M4.S.2 markers near (603, 86) um, cause not yet read.
+- Top DRC: 40 M4.S.2 markers. They repeat 166.07 um into each slice it
+  sampled (x = 183.2, 393.2 and 603.1 um, 210 um apart), every 2.304 um up
+  the pin edge of the mirrored SRAM `g_bank[3].u_bank.u_sram_low`, so the
+  fault is inside the slice's layout, in a window that the slice's own
+  sign-off (36 of its 64 windows drawn) did not sample. The slice's PASS
+  therefore does not show its M4 is clean. Whether the mirrored macros'
+  pins lie off the routing grid is not yet checked.
 - Top `levels` and a whole top sign-off on the layout of commit a55a5a0: not run.
 - Flat timing across the hierarchy (`scripts/flat_timing.tcl`) needs the
   top's whole sign-off folder and failed for want of it on commit a55a5a0.
