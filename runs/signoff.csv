@@ -29,16 +29,16 @@ ahm_stats,timed_endpoints,18316
 ahm_stats,wire_length_um,106231
 ahm_top,bench_samples_per_cycle,8
 ahm_top,bench_stats_pass_cycles,8555
-ahm_top,cell_area_um2,2062.82
+ahm_top,cell_area_um2,2132.3
 ahm_top,core_area_um2,161049
 ahm_top,die_area_um2,163474
 ahm_top,excepted_endpoints,839
 ahm_top,exceptions,19
-ahm_top,hold_slack_ns,0.004742
+ahm_top,hold_slack_ns,0.023864
 ahm_top,max_delays_ns,10.943
 ahm_top,period_ns,0.943
-ahm_top,power_mw,155.241
-ahm_top,setup_slack_ns,0.077479
+ahm_top,power_mw,155.447
+ahm_top,setup_slack_ns,0.018765
 ahm_top,synth_cells,7668
 ahm_top,timed_endpoints,12719
-ahm_top,wire_length_um,427818
+ahm_top,wire_length_um,430203

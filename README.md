@@ -26,11 +26,11 @@ so in its commit.
 - `ahm_slice`: **SIGNOFF PASS**, the whole sign-off command (28 checks),
   `runs/ahm_slice_signoff_1.rst`.
 - `ahm_stats`: **SIGNOFF PASS**, the whole sign-off command (28 checks).
-- `ahm_top`: **not signed off**. On the top layout of commit a55a5a0 only the `ir`
-  and `drc` checks were run, and both fail (`signoff/pending`). The last whole
-  top run (`runs/ahm_top_final_1.rst`, an earlier build of the same floorplan)
-  passed every timing, layout and function check but `ir`, `drc` and
-  `levels`.
+- `ahm_top`: **not signed off**. Every check but `drc` ran in one run on the
+  top layout of commit a55a5a0: 27 pass, `levels` among them, and `ir` is
+  open (VDD 1.039% against 1%). `drc` ran alone on the same layout and fails
+  on 40 M4.S.2 markers that lie inside the slices
+  (`runs/ahm_top_signoff_1.rst`).
 - The functional ECO has not started.
 
 ## Targets and results
@@ -38,7 +38,7 @@ so in its commit.
 | target | required | measured | run |
 |---|---|---|---|
 | core clock | 0.943 ns at SS, hold at FF, 5% OCV | slice setup +27.3 ps, hold +9.8 ps; stats setup +30.4 ps, hold +10.1 ps (sign-off) | whole sign-off, a55a5a0 |
-| core clock, top | as above | flow: setup +22.8 ps, hold +20.6 ps; last sign-off of the top +77.5 / +4.7 ps | flow final report, a55a5a0; `ahm_top_final_1.rst` |
+| core clock, top | as above | setup +18.8 ps, hold +23.9 ps (sign-off, on the partitions' views) | `ahm_top_signoff_1.rst`, a55a5a0 |
 | throughput | 8 samples a cycle | 8.0 (bench `FIGURE samples_per_cycle`) | bench in sign-off, a55a5a0 |
 | statistics pass | at most 40,000 cycles | 8,555 cycles | bench in sign-off, a55a5a0 |
 | latency, lane to bank write | at most 12 cycles | 11 to 12 cycles | `make checks`, a55a5a0 |
@@ -51,7 +51,7 @@ so in its commit.
 | DRC | clean | partitions pass; top **40 M4.S.2 markers** | sign-off `drc`, a55a5a0 |
 | SRAM power | 3 mW and 0.4 mW per macro assumed | 3.004 to 3.015 mW per 256x128, 2.40 mW per 64x21 | `make checks`, a55a5a0 |
 | cells (estimates) | slice 24,000, stats 20,000, top 10,000 | synthesis 20,152, 19,022, 7,668 | sign-off `size` |
-| power | (none locked) | slice 33.0 mW, stats 15.6 mW | sign-off, a55a5a0 |
+| power | (none locked) | slice 33.0 mW, stats 15.6 mW, top 155.45 mW in all | sign-off, a55a5a0 |
 | ECO | at most 150 cells per slice | not started | |
 
 ## Closed and open
@@ -81,7 +81,8 @@ Open (each with its figure in `signoff/pending`):
   sign-off (36 of its 64 windows drawn) did not sample. The slice's PASS
   therefore does not show its M4 is clean. Whether the mirrored macros'
   pins lie off the routing grid is not yet checked.
-- Top `levels` and a whole top sign-off on the layout of commit a55a5a0: not run.
+- A single whole top sign-off run (drc with the rest) on one layout: not run;
+  the two parts ran on the same layout.
 - Flat timing across the hierarchy (`scripts/flat_timing.tcl`) needs the
   top's whole sign-off folder and failed for want of it on commit a55a5a0.
   Its last run before failed only on the lockup latches' net names, which
