@@ -23,5 +23,5 @@ ahm_top place 1   placement       +23.9  0      +5.1   0.100 (placement) (none) 
 ahm_top place 2   placement       -11.1  -2943  +3.1   0.100 (placement) (none)  161,049    ``ahm_top_place_2.rst``
 ahm_slice signoff whole sign-off  +27.3  0      +9.8   (as final 3)      0       26,062     ``ahm_slice_signoff_1.rst``
 ahm_stats signoff whole sign-off  +30.4  0      +10.1  (as final 1)      0       5,946      ``signoff.csv``
-ahm_top signoff 1 sign-off 2 runs +18.8  0       +23.9  (not read)        40      161,049    ``ahm_top_signoff_1.rst``
+ahm_top signoff 1 sign-off 2 runs +18.8  0      +23.9  (not read)        40      161,049    ``ahm_top_signoff_1.rst``
 ================= =============== ====== ====== ====== ================= ======= ========== =============================
