@@ -67,6 +67,11 @@ Closed:
 - The project's own checks: scan shift through every chain of the routed
   netlists of all three levels, four-state reset, latency, SRAM power, and
   the floorplan and scan targets.
+- Flat timing across the hierarchy (`make check-flat-timing`: every level's
+  sign-off netlist and parasitics, the slices by path) on the layouts of
+  commit a55a5a0: functional setup at SS +26.5 ps inside and +12.5 ps at the
+  ports, hold at FF +10.2 ps inside; shift hold at FF +11.9 ps. The script
+  reports 200 drivers without parasitics, which drive nothing.
 
 Open (each with its figure in `signoff/pending`):
 
@@ -83,10 +88,6 @@ Open (each with its figure in `signoff/pending`):
   pins lie off the routing grid is not yet checked.
 - A single whole top sign-off run (drc with the rest) on one layout: not run;
   the two parts ran on the same layout.
-- Flat timing across the hierarchy (`scripts/flat_timing.tcl`) needs the
-  top's whole sign-off folder and failed for want of it on commit a55a5a0.
-  Its last run before failed only on the lockup latches' net names, which
-  commit 91eae5b mended; it has not passed yet.
 - The functional ECO (`eco/` patch, frozen configuration) has not started.
 - Surviving mutants, listed by the sign-off `mutants` check (for example
   stats survivors 6, 9, 10, 16 and 103), still want better tests.
