@@ -17,13 +17,17 @@ set macro_halo {1.5 1.08}
 
 # Power grid
 # Straps as {layer width pitch offset}; the M5 straps cross the macros and meet
-# their M4 supply pins.
+# their M4 supply pins. The M5 offset puts every strap 0.26 um clear of the
+# eight macros' pin edges (at 0.3, one strap ran over the pin edge of bank 3's
+# mirrored SRAM and its vias broke M4.S.2 there).
 set power_straps {
-    {M5 0.12 5.4 0.3}
+    {M5 0.12 5.4 0.84}
     {M6 0.288 5.4 0.513}
 }
 set supply_pin_layer M6
 set macro_grid_layers {M4 M5}
+# Straps keep this far (um) in x from the macros' signal pins (see pdn.tcl)
+set strap_pin_clearance 0.1
 set tap_distance 25
 
 # Routing layers

@@ -20,6 +20,8 @@ set power_straps {
 }
 set supply_pin_layer M6
 set macro_grid_layers {M4 M5}
+# Straps keep this far (um) in x from the macros' signal pins (see pdn.tcl)
+set strap_pin_clearance 0.1
 set tap_distance 25
 
 # Routing layers

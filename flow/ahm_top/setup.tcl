@@ -29,6 +29,8 @@ set power_straps {
 }
 set supply_pin_layer M7
 set macro_grid_layers {M6 M7}
+# Straps keep this far (um) in x from the macros' signal pins (see pdn.tcl)
+set strap_pin_clearance 0.1
 # The tool's V6 arrays put cuts 34 nm apart where the kit's deck wants 45, so
 # the M6 to M7 vias get a pitch of 78 nm, in the macro grid too.
 set via_cut_pitch {M6-M7 0.078}
