@@ -1,6 +1,7 @@
 # Synthesis of one level with gatesyn, driven by environment variables from tools/tools.mk
 
-set top $env(LEVEL)
+# A revision level (ahm_slice_eco) synthesizes its design's own top module
+set top $env(DESIGN_TOP)
 set out $env(SYNTH_OUT)
 file mkdir $out
 
