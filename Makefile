@@ -34,8 +34,10 @@ export CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_
 DESIGN_JSON = designs/$(LEVEL).json
 json_list = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(DESIGN_JSON) $(1) 2>/dev/null)
 RTL_FILES = $(call json_list,files)
+DESIGN_TOP = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON) 2>/dev/null)
 BLACKBOXES =
 KIT_MACROS =
+ECO_BASE =
 PARTITIONS =
 SDC_FUNC = constraints/$(LEVEL).func.sdc
 -include $(FLOW)/config.mk
@@ -50,7 +52,7 @@ export MACRO_LEFS
 export MACRO_LIBS_SS = $(call macro_libs,ss)
 export MACRO_LIBS_FF = $(call macro_libs,ff)
 export MACRO_LIBS_TT = $(call macro_libs,tt)
-export SDC_FUNC RTL_FILES BLACKBOXES
+export SDC_FUNC RTL_FILES BLACKBOXES DESIGN_TOP
 
 # Synthesis settings
 # The thin xp cells are kept out as in the kit's own flow, and the flops without
@@ -91,6 +93,11 @@ synth:
 	@test -n "$(RTL_FILES)" || { echo "no RTL files for $(LEVEL) (is $(DESIGN_JSON) there?)"; exit 1; }
 	$(call stage,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(SYNTH))
 
+# A revision's RTL is the base's with its patch applied
+ifneq ($(ECO_BASE),)
+synth: eco-source
+endif
+
 # A level with partitions needs their views first
 partition-views:
 	@for partition in $(PARTITIONS); do $(MAKE) --no-print-directory abstract LEVEL=$$partition || exit 1; done
@@ -107,24 +114,39 @@ place: floorplan
 cts: place
 	$(call stage,cts,$(BUILD)/place.odb $(LIB_COMMON) $(FLOW_LIB)/cts.tcl $(FLOW)/clock.tcl,$(PNR) $(FLOW_LIB)/cts.tcl)
 
+ifeq ($(ECO_BASE),)
 route: cts
 	$(call stage,route,$(BUILD)/cts.odb $(LIB_COMMON) $(FLOW_LIB)/route.tcl,$(PNR) $(FLOW_LIB)/route.tcl)
+else
+# A functional ECO level starts from its base level's final database. The
+# cones that the change adds are listed from the two syntheses and built there.
+route: synth partition-views
+	@$(MAKE) --no-print-directory eco LEVEL=$(ECO_BASE) THREADS=$(THREADS) ABSTRACT_FROM=$(ABSTRACT_FROM)
+	$(call stage,route,build/$(ECO_BASE)/final.odb build/$(ECO_BASE)/synth.v build/$(ECO_BASE)/scan_chains.txt \
+		$(BUILD)/synth.v scripts/eco_cones.py $(LIB_COMMON) $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/functional_eco.tcl \
+		$(FLOW)/functional_eco.tcl, \
+		python3 scripts/eco_cones.py build/$(ECO_BASE)/synth.v $(BUILD)/synth.v $(BUILD)/eco_cones.tcl \
+			--liberty $(LIBS_SS) $(MACRO_LIBS_SS) && \
+		ECO_BASE_BUILD=build/$(ECO_BASE) $(PNR) $(FLOW_LIB)/functional_eco.tcl)
+endif
 
 # The GDS is the final DEF merged with the cells' layouts by KLayout. The kit's
-# SRAMs have no layout, so their cells stay empty.
+# SRAMs have no layout, so their cells stay empty. The merge's dates are set to
+# zero, so that the same layout always gives the same file.
 GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	$(foreach p,$(PARTITIONS),build/$(p)/final.gds)
 LEF_FILES = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 define merge_gds
 sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(LEF_FILES),<lef-files>$(abspath $(lef))</lef-files>)#' \
 	$(PLATFORM_DIR)/KLayout/asap7.lyt > $(BUILD)/klayout.lyt && \
-GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/final.def \
+GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(BUILD)/final.def \
 	-rd in_files="$(GDS_FILES)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/klayout.lyt \
-	-rd out_file=$(BUILD)/final.gds -r $(FLOW_HOME)/util/def2stream.py
+	-rd out_file=$(BUILD)/final.gds -r $(FLOW_HOME)/util/def2stream.py && \
+python3 scripts/gds_dates.py $(BUILD)/final.gds
 endef
 
 final: route
-	$(call stage,final,$(BUILD)/route.odb $(LIB_COMMON) $(FLOW_LIB)/final.tcl $(GDS_FILES), \
+	$(call stage,final,$(BUILD)/route.odb $(LIB_COMMON) $(FLOW_LIB)/final.tcl $(GDS_FILES) scripts/gds_dates.py, \
 		$(PNR) $(FLOW_LIB)/final.tcl && $(merge_gds))
 
 # Timing ECO of a level whose config.mk sets TIMING_ECO: hold and setup mended on
@@ -137,7 +159,7 @@ eco_spefs = $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/F
 eco: final
 ifneq ($(TIMING_ECO),)
 	$(call stage,eco,$(BUILD)/route.odb $(BUILD)/final.stamp $(LIB_COMMON) $(FLOW_LIB)/eco.tcl \
-		$(FLOW)/eco.tcl $(eco_spefs) $(GDS_FILES), \
+		$(FLOW)/eco.tcl $(eco_spefs) $(GDS_FILES) scripts/gds_dates.py, \
 		ECO_PARASITICS=$(ECO_PARASITICS) $(PNR) $(FLOW_LIB)/eco.tcl && $(merge_gds))
 endif
 
@@ -197,3 +219,4 @@ clean-level:
 	rm -rf $(BUILD)
 
 include scripts/checks.mk
+include eco/eco.mk

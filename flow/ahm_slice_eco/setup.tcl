@@ -1,0 +1,2 @@
+# Clipping revision of the slice: the base revision's settings
+source flow/ahm_slice/setup.tcl

@@ -1,0 +1,84 @@
+# Sign-off of the slice partition, clipping revision
+include = "signoff/ahm_slice.limits.toml"
+design = "designs/ahm_slice_eco.json"
+
+# Stage of the layout, so that a check can run on an earlier database
+# (-D stage=place).
+[vars]
+stage = "final"
+
+[files]
+synth = "build/ahm_slice_eco/synth.v"
+def = "build/ahm_slice_eco/$stage.def"
+gds = "build/ahm_slice_eco/final.gds"
+
+# port budgets, derived in the timing budgets document
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ahm_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ahm_slice.shift.sdc"]
+
+# bank macros
+[[macro]]
+name = "fakeram_256x128"
+
+# metric macros of the statistics partition, which the bench runs around this partition
+[[macro]]
+name = "fakeram7_64x21"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops after the floorplan and the eight chains are stitched after the first placement; the RTL ties scan_out low"
+
+# The clip count comes from its saturating counter in this revision, so the
+# base revision's constant_output allow for stat_clip_count is left out.
+
+# The change is built in the base revision's routed database. Its macros,
+# pins, outline and clock tree stay as they are, and no cell of the base moves.
+[frozen]
+start = "build/ahm_slice/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "u_status.clip_increment*",
+    "u_status.stat_clip_count*",
+    "_23048_",
+    "_23314_",
+    "_23580_",
+    "_23846_",
+    "_38179__219",
+    "hold3457",
+    "hold3496",
+    "hold3524",
+    "hold3540",
+    "hold3593",
+    "hold5348",
+    "hold5934",
+    "hold6047",
+    "hold6110",
+    "hold6629",
+]
+reason = "the change adds the clip count's eleven flops on an existing clock leaf and scan chain, and removes the cells that the new write enables leave without loads: the hold buffers in front of the macros' write enable pins, the inverters that kept write_clip in the base revision, and the clip count's tie cell"
