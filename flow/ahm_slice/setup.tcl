@@ -20,9 +20,13 @@ set macro_halo {1.5 1.08}
 # their M4 supply pins. The M5 offset puts every strap 0.26 um clear of the
 # eight macros' pin edges (at 0.3, one strap ran over the pin edge of bank 3's
 # mirrored SRAM and its vias broke M4.S.2 there).
+# The M6 straps are the slice's supply pins. The top's IR analysis feeds the
+# slice's whole current into each pin at the slice's centre, from where it
+# runs along the pin to the nearest M7 strap of the top, up to 5.4 um away,
+# so the pins are twice the top's M6 width (0.288 um gave 1.04% at the top).
 set power_straps {
     {M5 0.12 5.4 0.84}
-    {M6 0.288 5.4 0.513}
+    {M6 0.576 5.4 0.513}
 }
 set supply_pin_layer M6
 set macro_grid_layers {M4 M5}
