@@ -43,6 +43,36 @@ puts [format "eco: before, hold %.2f ps at FF, setup %.2f ps at SS" $hold_before
 
 set mend [expr {$hold_before < $eco_hold_margin || $setup_before < $eco_setup_margin}]
 
+# A clock gate whose enable misses setup takes the cell of eco_gate_cells
+# that gives it the most slack. Sizing gives gates with a large load the
+# duty-cycle variants, whose enable setup is about twice the plain cells'.
+proc mend_clock_gates {} {
+    global eco_gate_cells eco_setup_margin
+    if {![info exists eco_gate_cells]} {
+        return
+    }
+    foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100 \
+            -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+        set pin [get_property $path endpoint]
+        set gate [get_cells -of_objects $pin]
+        set cell [get_property $gate ref_name]
+        if {![string match ICG* $cell]} continue
+        set best $cell
+        set best_slack [get_property $pin slack_max]
+        foreach candidate $eco_gate_cells {
+            replace_cell $gate $candidate
+            set slack [get_property $pin slack_max]
+            if {$slack > $best_slack} {
+                set best $candidate
+                set best_slack $slack
+            }
+        }
+        replace_cell $gate $best
+        puts [format "eco: clock gate %s from %s to %s, enable slack %.1f ps" \
+            [get_full_name $gate] $cell $best $best_slack]
+    }
+}
+
 # Register and macro pins whose hold slack at the fast corner is under the margin
 proc hold_endpoints {margin} {
     set pins {}
@@ -96,6 +126,7 @@ if {$mend} {
     # Setup
     free_delay_cells
     if {$setup_before < $eco_setup_margin} {
+        mend_clock_gates
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
     }
 
