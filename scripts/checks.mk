@@ -8,10 +8,11 @@ SIM_MODELS = $(CHECKS)/models
 # Sign-off's folder of each level, with its exported netlist, parasitics and power
 SIGNOFF_OUT ?= build/signoff
 
+ECO_LEVELS = ahm_slice_eco ahm_top_eco
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ahm_top.json"))["files"]))')
 
-.PHONY: checks sim-models check-scan check-reset check-latency check-macro-power check-flat-timing \
-	$(addprefix check-scan-,$(LEVELS))
+.PHONY: checks checks-eco sim-models check-scan check-reset check-reset-eco check-latency check-macro-power check-flat-timing \
+	$(addprefix check-scan-,$(LEVELS) $(ECO_LEVELS))
 
 # Every check runs, and the first failure still fails the whole
 checks:
@@ -20,6 +21,17 @@ checks:
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "checks: FAILED"; else echo "checks: PASS"; fi; \
+	exit $$status
+
+# The same checks on the clipping revision
+checks-eco:
+	@status=0; \
+	for check in check-scan-ahm_slice_eco check-scan-ahm_top_eco check-reset-eco; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP=ahm_top_eco FLAT_MODULE=ahm_top \
+		FLAT_PARTITIONS="ahm_slice ahm_slice_eco ahm_stats ahm_stats" || status=1; \
+	if [ $$status -ne 0 ]; then echo "checks-eco: FAILED"; else echo "checks-eco: PASS"; fi; \
 	exit $$status
 
 sim-models:
@@ -38,13 +50,15 @@ endef
 SCAN_NETLISTS_ahm_slice = build/ahm_slice/final.v
 SCAN_NETLISTS_ahm_stats = build/ahm_stats/final.v
 SCAN_NETLISTS_ahm_top = build/ahm_top/final.v build/ahm_slice/final.v build/ahm_stats/final.v
+SCAN_NETLISTS_ahm_slice_eco = build/ahm_slice_eco/final.v
+SCAN_NETLISTS_ahm_top_eco = build/ahm_top_eco/final.v build/ahm_slice_eco/final.v build/ahm_stats/final.v
 
 check-scan:
 	@status=0; \
 	for level in $(LEVELS); do $(MAKE) --no-print-directory check-scan-$$level || status=1; done; \
 	exit $$status
 
-$(addprefix check-scan-,$(LEVELS)): check-scan-%: sim-models
+$(addprefix check-scan-,$(LEVELS) $(ECO_LEVELS)): check-scan-%: sim-models
 	@mkdir -p $(CHECKS)/$*
 	@tclsh scripts/scan_plan.tcl $* $(CHECKS)/$*/scan_plan.vh
 	$(call bench,scan shift of $*,$(SIM_MODELS)/*.v $(CHECKS)/$*/scan_plan.vh $(SCAN_NETLISTS_$*) \
@@ -55,6 +69,11 @@ RTL_MODELS = $(SIM_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SIM_MODELS)/fakeram
 
 check-reset: sim-models
 	$(call bench,reset,$(RTL_MODELS) $(TOP_RTL) tb/ahm_reset_tb.sv,ahm_reset_tb,$(CHECKS)/reset.log)
+
+ECO_TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ahm_top_eco.json"))["files"]))')
+check-reset-eco: sim-models eco-source
+	@mkdir -p $(CHECKS)/eco
+	$(call bench,reset of the clipping revision,$(RTL_MODELS) $(ECO_TOP_RTL) build/eco/source/tb/ahm_reset_tb.sv,ahm_reset_tb,$(CHECKS)/eco/reset.log)
 
 # Lane port to bank write, measured on the RTL
 check-latency: sim-models
@@ -75,12 +94,15 @@ check-macro-power:
 # parasitics, and the router's timer read the statistics partition 58 ps
 # slower than sign-off on the same netlist and parasitics.
 FLAT_TOP ?= ahm_top
+FLAT_MODULE ?= $(FLAT_TOP)
+FLAT_PARTITIONS ?= ahm_slice ahm_slice ahm_stats ahm_stats
 check-flat-timing:
 	@mkdir -p $(CHECKS)/flat
 	@status=0; \
 	for mode in func shift; do for corner in SS FF; do \
 		log=$(CHECKS)/flat/$(FLAT_TOP)_$${mode}_$$corner.log; \
-		SIGNOFF_OUT=$(SIGNOFF_OUT) FLAT_TOP=$(FLAT_TOP) FLAT_REPORTS=$(CHECKS)/flat/$(FLAT_TOP) MODE=$$mode CORNER=$$corner \
+		SIGNOFF_OUT=$(SIGNOFF_OUT) FLAT_TOP=$(FLAT_TOP) FLAT_MODULE=$(FLAT_MODULE) \
+			FLAT_PARTITIONS="$(FLAT_PARTITIONS)" FLAT_REPORTS=$(CHECKS)/flat/$(FLAT_TOP) MODE=$$mode CORNER=$$corner \
 			timeout $(CHECK_TIMEOUT) sta -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 		grep -E '^(PASS|FAIL)|^Error|flat_timing:' $$log || { echo "flat timing: no result in $$log"; status=1; }; \
 	done; done; \

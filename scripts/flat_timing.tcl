@@ -2,11 +2,14 @@
 
 set out $::env(SIGNOFF_OUT)
 set top $::env(FLAT_TOP)
+set top_module [expr {[info exists ::env(FLAT_MODULE)] ? $::env(FLAT_MODULE) : $top}]
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set report_dir $::env(FLAT_REPORTS)/$mode/$corner
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-set partitions {ahm_slice ahm_stats}
+# Each partition's module and the level whose sign-off folder holds it
+set levels_of [expr {[info exists ::env(FLAT_PARTITIONS)] ? $::env(FLAT_PARTITIONS) : {ahm_slice ahm_slice ahm_stats ahm_stats}}]
+set partitions [dict keys $levels_of]
 file mkdir $report_dir
 
 proc input {file} {
@@ -25,12 +28,12 @@ foreach lib [concat $::env(LIBS_$corner) $lib_dir/fakeram_256x128.lib $lib_dir/f
 }
 
 # Netlists as sign-off exported them, which its parasitics name
-set levels [expr {$top in $partitions ? [list $top] : [concat $partitions $top]}]
+set levels [expr {$top_module in $partitions ? [list $top] : [concat [dict values $levels_of] $top]}]
 foreach level $levels {
     read_verilog [input $out/$level/layout/final.v]
 }
 
-link_design $top
+link_design $top_module
 
 # Every partition instance links to its netlist
 set instances {}
@@ -40,7 +43,7 @@ foreach cell [get_cells -quiet -filter "is_hierarchical == 1" *] {
         lappend instances [get_full_name $cell] $partition
     }
 }
-set expected [expr {$top eq "ahm_top" ? 5 : 0}]
+set expected [expr {$top_module eq "ahm_top" ? 5 : 0}]
 if {[llength $instances] != 2 * $expected} {
     error "flat_timing: [expr {[llength $instances] / 2}] partition instances linked in $top, $expected expected"
 }
@@ -48,7 +51,7 @@ if {[llength $instances] != 2 * $expected} {
 # Parasitics
 read_spef [input $out/$top/parasitics/$corner.spef]
 foreach {instance partition} $instances {
-    read_spef -path $instance [input $out/$partition/parasitics/$corner.spef]
+    read_spef -path $instance [input $out/[dict get $levels_of $partition]/parasitics/$corner.spef]
 }
 
 # Only drivers of nothing may lack parasitics: unused outputs and inputs
@@ -84,7 +87,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
 
 # Constraints of the top in this mode, with the clocks propagated through the built trees
 set ::clock_tree_built 1
-read_sdc [input constraints/$top.$mode.sdc]
+read_sdc [input constraints/$top_module.$mode.sdc]
 set_propagated_clock [all_clocks]
 
 # Port paths go in a group of their own and do not count here. The SDC sets
