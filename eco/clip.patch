@@ -280,7 +280,7 @@ diff -ruN a/tb/ahm_tests_clip.svh b/tb/ahm_tests_clip.svh
 +  // slice lanes), 22 and 41 are clipped in every RE. Antennas 4, 26, 29, 32,
 +  // 40 and 55 are clipped in every third RE from the first, which is the
 +  // first write of their records in the slot. Between them the clipped
-+  // samples reach all four banks of a slice and both slice lanes.
++  // samples reach each of the four bank positions and both slice lanes.
 +  function automatic bit clip_planned(int antenna, int re);
 +    case (antenna)
 +      3, 11, 22, 41: return 1;
