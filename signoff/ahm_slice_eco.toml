@@ -73,12 +73,11 @@ except = [
     "hold3457",
     "hold3496",
     "hold3524",
-    "hold3540",
-    "hold3593",
-    "hold5348",
-    "hold5934",
-    "hold6047",
-    "hold6110",
-    "hold6629",
+    "hold3537",
+    "hold3591",
+    "hold5330",
+    "hold6238",
+    "hold6307",
+    "hold6422",
 ]
 reason = "the change adds the clip count's eleven flops on an existing clock leaf and scan chain, and removes the cells that the new write enables leave without loads: the hold buffers in front of the macros' write enable pins, the inverters that kept write_clip in the base revision, and the clip count's tie cell"

@@ -57,6 +57,12 @@ proc add_cell {master_name name} {
     return $inst
 }
 
+# A register's name as the database keeps it from synthesis, with its
+# brackets escaped, so that they do not read as bus bits
+proc database_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 proc is_buffer {inst} {
     string match BUF* [[$inst getMaster] getName]
 }
@@ -83,7 +89,7 @@ proc eco_net {ref} {
             set parts [split $ref :]
             set pin [lindex $parts end]
             set name [join [lrange $parts 1 end-1] :]
-            set inst [$::block findInst $name]
+            set inst [$::block findInst [database_name $name]]
             if {$inst eq "NULL"} {
                 error "eco: register $name is not in the database"
             }
@@ -141,7 +147,7 @@ foreach flop $eco_flops {
     if {$twin eq ""} {
         error "eco: flop $name of $master has no scan twin"
     }
-    set inst [add_cell $twin $name]
+    set inst [add_cell $twin [database_name $name]]
     connect_pins $inst $connections
     lappend new_flops $inst
 }
@@ -178,7 +184,7 @@ foreach sink $eco_sinks {
     lassign $sink kind name pin ref
     set net [eco_net $ref]
     if {$kind eq "inst"} {
-        set iterm [[$block findInst $name] findITerm $pin]
+        set iterm [[$block findInst [database_name $name]] findITerm $pin]
         set old [$iterm getNet]
         $iterm disconnect
         $iterm connect $net
