@@ -31,6 +31,11 @@ for level in $levels; do
         --out build/ci/signoff/$level
 done
 
+# The clipping revision's patched sources and bench
+step "eco-source" make eco-source
+step "signoff-ahm_slice_eco" signoff run signoff/ahm_slice_eco.toml -j $THREADS --only lock,design,bench \
+    --out build/ci/signoff/ahm_slice_eco
+
 # Slice through placement, with the placement checks and the proof
 step "place-ahm_slice" make ci-place LEVEL=ahm_slice THREADS=$THREADS
 

@@ -80,4 +80,4 @@ except = [
     "hold6307",
     "hold6422",
 ]
-reason = "the change adds the clip count's eleven flops on an existing clock leaf and scan chain, and removes the cells that the new write enables leave without loads: the hold buffers in front of the macros' write enable pins, the inverters that kept write_clip in the base revision, and the clip count's tie cell"
+reason = "the change adds the clip count's eleven flops on an existing clock leaf and scan chain, and removes the cells that the new write enables leave without loads: the hold buffers in front of the macros' write enable pins, the inverters that drove those pins from the write_enable registers, and the clip count's tie cell"
