@@ -622,7 +622,8 @@ of it (58.4% in the slice and 59.8% in the statistics partition after the
 tree and repair), and the die adds 1.08 um on each side. The top's die is
 the row of four slices and the statistics partition with 10 um channels
 between them, and the north and south strips. These areas are the goals on
-``die_area_um2`` for every later run.
+``die_area_um2`` for every later run, and the layouts of commit 1cff44d
+keep them.
 
 ================= =================== =================== ==============
 level             die (um)            core (um)           die area (um2)

@@ -1,0 +1,155 @@
+Quemado-AHM clipping ECO
+========================
+
+The clipping revision of the antenna health monitor differs from the base
+revision in one behaviour. A sample whose clip flag is set (bit 7 of its lane
+in ``lane_tuser``) updates no accumulator, and each slice counts such samples
+in ``CLIP_COUNT``. Ports, outlines, macros, pins and the clock tree are those
+of the base revision. The top's RTL is unchanged, because the top already
+carries each slice's ``stat_clip_count`` through its status snapshot to
+register 2 of ring nodes 1 to 4.
+
+Behaviour
+---------
+
+A clipped sample travels through the slice like any other. It passes the
+input registers, advances its antenna's subband counter and takes its bank
+slot in the update crossbar. At the bank it reads its row in the read slot,
+and its write is suppressed in the paired write slot, so the record keeps
+every field, ``EPOCH`` included. A clipped null sample changes neither
+``N0`` nor ``P0``. A record whose samples in a slot were all clipped keeps
+the epoch of an earlier slot and reads back as zero, like a record that the
+slot never touched.
+
+The read of a clipped sample is a bank read, so it still counts in
+``HAZARD_COUNT`` when it meets a write in flight. Because it writes nothing,
+the older update is no longer lost in that case. A clipped sample that is
+dropped before it reaches its bank counts in ``TOP_DROP_COUNT`` or
+``DROP_COUNT`` as before, and not in ``CLIP_COUNT``.
+
+``CLIP_COUNT`` counts the suppressed writes, one per clipped sample that
+reached its bank:
+
+============ ====================================================================
+property     value
+============ ====================================================================
+register     node 1 to 4 (slices 0 to 3), register 2, read-only
+width        8 bits, saturating at 255
+increment    up to two a cycle, since a bank pair writes in one cycle
+reset        0 after the slice's core reset, and cleared by nothing else
+ring write   changes nothing
+age          at most 64 ``ring_clk`` cycles, as every status register
+============ ====================================================================
+
+RTL change
+----------
+
+The change is a patch, ``eco/clip.patch``, to the frozen RTL, testbench and
+model. It touches three slice modules.
+
+====================== ==========================================================
+module                 change
+====================== ==========================================================
+``ahm_bank``           the macros' write enable is ``write_enable`` gated by the
+                       existing ``write_clip`` register, which becomes an output
+``ahm_slice_status``   the four banks' ``write_clip`` are summed into a
+                       register, which feeds a saturating 8-bit counter, both
+                       on ``clk`` with the slice's synchronous reset, beside
+                       the drop and hazard counters
+``ahm_slice``          wires the banks' ``write_clip`` to the counter, which
+                       drives ``stat_clip_count`` in place of the base zero
+====================== ==========================================================
+
+With the write enable off, the macro reads the row in the write slot. The
+read data register loads only in the cycle after a read slot, so that data
+is never used. The sum is registered because the banks' ``write_clip``
+registers lie across the whole slice, and the count lags its writes by one
+cycle, which no reader can see. The new flops are on ``clk`` and join the existing scan
+chains in layout. The reference model skips the write of a clipped sample
+and counts it per slice.
+
+Building the ECO source
+-----------------------
+
+``make eco-source`` copies ``rtl/``, ``tb/`` and ``model/`` to
+``build/eco/source/`` and applies the patch there with ``patch -p1``. It
+fails when a hunk is rejected or needs an offset or fuzz, since the patch was
+made against the frozen files. It runs again only when the patch or a copied
+file changes in content. The design descriptions ``designs/ahm_slice_eco.json``
+and ``designs/ahm_top_eco.json`` list the patched copies, and the sign-off
+configurations ``signoff/ahm_slice_eco.toml`` and ``signoff/ahm_top_eco.toml``
+include the base limits. The slice's configuration drops the base allowance
+for a constant ``stat_clip_count``. The top's drops the static crossing entry
+for it, because the count now leaves the slice from a register on ``clk`` and
+reaches ``ring_clk`` only through the qualified status snapshot.
+
+Test
+----
+
+The sign-off command takes at most twelve bench runs, and the base revision
+uses all twelve, so the ECO's test is part of the ``clip`` run of the
+patched bench. It sends two
+slots in identity order with clip flags set by a fixed plan. Four antennas
+are clipped in every RE and six in every third RE, on all four slices, both
+slice lanes and all four banks. Antennas 3 and 11 are clipped in the same
+beat. Clipped samples are full scale, so that any of them accumulated would
+move its antenna's metrics. In the second slot every sample of slice 2 is
+clipped as well.
+
+The run checks the result words against the model, the model's totals
+against counts made from the plan, and each slice's ``CLIP_COUNT`` over the
+ring against the clipped samples it was sent. Slice 2 receives 360 and must
+read 255. Ring writes to ``CLIP_COUNT`` must change nothing, and a core reset
+alone must clear it. The base slots of the ``clip`` run follow, now expecting
+exclusion. Every other run compares ``CLIP_COUNT`` with the model in its
+status check.
+
+The patched bench was also run on the base RTL and on three altered copies
+of the patched RTL, and the ``clip`` run failed on each: a write enable left
+ungated, a counter that wraps instead of saturating, and a counter that adds
+at most one a cycle.
+
+Layout
+------
+
+The revision is built in the base slice's routed database, not laid out
+afresh. ``make eco LEVEL=ahm_slice_eco`` synthesizes the patched RTL, and
+``scripts/eco_cones.py`` compares that netlist with the base synthesis by
+random simulation of every register input and output port, with each
+register, macro and input port given the same random values in both. The
+ports and register inputs whose values differ are the change: the eight
+SRAMs' write enables, the eleven new flops and ``stat_clip_count``. Their
+cones are copied from the new netlist into the database by
+``flow/lib/functional_eco.tcl``. The new flops become scan flops on the
+ungated clock leaf and in the scan chain of the nearest flop on that leaf,
+cells left without loads are removed, only the new cells are legalized, and
+only the touched nets are routed again. The revised top is the base top's
+layout over the revised slices' views and GDS (``ahm_top_eco``).
+
+==================== ===========================================================
+figure               value
+==================== ===========================================================
+cells added          53 (11 flops, 42 gates), against 150 allowed
+cells moved          0
+cells removed        14 (9 hold buffers, 4 write enable inverters, 1 tie cell)
+clock leaf           ``clknet_leaf_23_clk``, no clock gate above it
+scan chain           6, now 623 flops
+==================== ===========================================================
+
+What has been run
+-----------------
+
+On the patched source, sign-off's lock, design and bench checks pass on both
+configurations, and its coverage and mutant checks pass on the slice's. Two
+mutants survive there, both in base logic that the ECO does not touch and
+both survivors of the base revision's run as well. One makes the readback
+take ``rb_req_epoch`` in every cycle, and the statistics partition changes
+that signal only together with ``rb_req``. The other lets bank 1 take a
+clear row in every cycle, and the clear runs only while no update or
+readback can reach the bank. Neither can be seen from the top-level
+testbench.
+
+The revised slice passes its whole sign-off, ``frozen`` and ``equiv``
+included (``runs/ahm_slice_eco_1.rst``). The revised top and the scan,
+reset and flat timing checks of the revision are recorded in the README's
+table with the runs that made them.
