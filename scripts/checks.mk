@@ -11,7 +11,7 @@ SIGNOFF_OUT ?= build/signoff
 ECO_LEVELS = ahm_slice_eco ahm_top_eco
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ahm_top.json"))["files"]))')
 
-.PHONY: checks checks-eco sim-models check-scan check-reset check-reset-eco check-latency check-macro-power check-flat-timing \
+.PHONY: checks checks-eco sim-models check-scan check-reset check-reset-eco check-top-eco-unchanged check-latency check-macro-power check-flat-timing \
 	$(addprefix check-scan-,$(LEVELS) $(ECO_LEVELS))
 
 # Every check runs, and the first failure still fails the whole
@@ -26,7 +26,7 @@ checks:
 # The same checks on the clipping revision
 checks-eco:
 	@status=0; \
-	for check in check-scan-ahm_slice_eco check-scan-ahm_top_eco check-reset-eco; do \
+	for check in check-top-eco-unchanged check-scan-ahm_slice_eco check-scan-ahm_top_eco check-reset-eco; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP=ahm_top_eco FLAT_MODULE=ahm_top \
@@ -69,6 +69,23 @@ RTL_MODELS = $(SIM_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SIM_MODELS)/fakeram
 
 check-reset: sim-models
 	$(call bench,reset,$(RTL_MODELS) $(TOP_RTL) tb/ahm_reset_tb.sv,ahm_reset_tb,$(CHECKS)/reset.log)
+
+# The revised top keeps the base top's own layout. Sign-off's frozen check
+# refuses a start layout equal to the final one, so the files are compared here.
+ECO_TOP_BASE ?= build/ahm_top
+check-top-eco-unchanged:
+	@status=0; \
+	for file in final.def final.v; do \
+		for side in $(ECO_TOP_BASE) build/ahm_top_eco; do \
+			test -s $$side/$$file || { echo "FAIL $$side/$$file is missing"; exit 1; }; \
+		done; \
+		if cmp -s $(ECO_TOP_BASE)/$$file build/ahm_top_eco/$$file; then \
+			echo "PASS ahm_top_eco $$file equals $(ECO_TOP_BASE)/$$file"; \
+		else \
+			echo "FAIL ahm_top_eco $$file differs from $(ECO_TOP_BASE)/$$file"; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 ECO_TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ahm_top_eco.json"))["files"]))')
 check-reset-eco: sim-models eco-source
