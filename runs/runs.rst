@@ -1,8 +1,10 @@
 Runs
 =============================
 
-One row for each run that decided something. The last three rows are the
-layouts rebuilt from clean at commit a55a5a0. Times are in ps: setup at the
+One row for each run that decided something. The rows from ``ahm_slice
+signoff`` to ``ahm_top signoff 1`` are the layouts rebuilt from clean at
+commit a55a5a0; those below them come from later flows, named in their
+records. Times are in ps: setup at the
 slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, both with 5% OCV
 and the 28 ps and 8 ps uncertainties. Before the clock tree the clocks are
 ideal. Area is the core area. Figures that rest on the SRAMs' typical view
@@ -24,4 +26,13 @@ ahm_top place 2   placement       -11.1  -2943  +3.1   0.100 (placement) (none) 
 ahm_slice signoff whole sign-off  +27.3  0      +9.8   (as final 3)      0       26,062     ``ahm_slice_signoff_1.rst``
 ahm_stats signoff whole sign-off  +30.4  0      +10.1  (as final 1)      0       5,946      ``signoff.csv``
 ahm_top signoff 1 sign-off 2 runs +18.8  0      +23.9  (not read)        40      161,049    ``ahm_top_signoff_1.rst``
+ahm_slice drc 1   routing         (none) (none) (none) (none)            1 rule  26,062     ``ahm_slice_drc_1.rst``
+ahm_top ir 1      sign-off ir     (none) (none) (none) (none)            (none)  161,049    ``ahm_top_ir_1.rst``
+slice_eco 1       ECO, extracted  -246.5 -1342  +10.1  (none)            (none)  26,062     ``ahm_slice_eco_1.rst``
+ahm_slice signoff whole sign-off  +20.8  0      +8.4   (not read)        0       26,062     ``signoff.csv``, 1cff44d
+ahm_stats signoff whole sign-off  +30.4  0      +10.1  (not read)        0       5,946      ``signoff.csv``, 16a2e75
+ahm_top eco 1     timing ECO      +15.8  0      +23.7  (not read)        (none)  161,049    ``ahm_top_ir_1.rst``
+ahm_top signoff 2 sign-off 2 runs +4.0   0      +18.3  (not read)        running 161,049    ``ahm_top_signoff_2.rst``
+slice_eco 2       whole sign-off  +20.8  0      +8.6   (not read)        0       26,062     ``ahm_slice_eco_1.rst``
+top_eco 1         sign-off no drc +4.0   0      +18.3  (not read)        (none)  161,049    ``ahm_slice_eco_1.rst``
 ================= =============== ====== ====== ====== ================= ======= ========== =============================
