@@ -43,8 +43,14 @@ as specified, passes.
 DRC
 ---
 
-The ``drc`` run on this layout (``--only drc``, its own folder) draws 346 of
-the die's 1728 windows. It ran beside the other sign-off runs and had
-checked 265 windows at the time of this record, with no M4.S.2 marker among
-them. The markers found so far lie in the rules that stock blocks break too,
-which the command does not judge; its verdict is not in yet.
+The ``drc`` run on this layout (``--only drc``, its own folder) drew 346 of
+the die's 1728 windows and took 9807 s beside the other runs. Its only
+failure is the pending row that it made obsolete::
+
+    FAIL  drc          3 of 4 items passed, 9807 s
+            fail pending/*: nothing fails under the pending row ahm_top:drc: remove the row
+            note: the deck ran on 346 of the die's 1728 windows; --seed draws others
+            note: 145818 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The row is removed. No M4.S.2 marker remains, where the first top run found
+40.

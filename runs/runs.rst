@@ -32,7 +32,7 @@ slice_eco 1       ECO, extracted  -246.5 -1342  +10.1  (none)            (none) 
 ahm_slice signoff whole sign-off  +20.8  0      +8.4   (not read)        0       26,062     ``signoff.csv``, 1cff44d
 ahm_stats signoff whole sign-off  +30.4  0      +10.1  (not read)        0       5,946      ``signoff.csv``, 16a2e75
 ahm_top eco 1     timing ECO      +15.8  0      +23.7  (not read)        (none)  161,049    ``ahm_top_ir_1.rst``
-ahm_top signoff 2 sign-off 2 runs +4.0   0      +18.3  (not read)        running 161,049    ``ahm_top_signoff_2.rst``
+ahm_top signoff 2 sign-off 2 runs +4.0   0      +18.3  (not read)        0       161,049    ``ahm_top_signoff_2.rst``
 slice_eco 2       whole sign-off  +20.8  0      +8.6   (not read)        0       26,062     ``ahm_slice_eco_1.rst``
 top_eco 1         sign-off no drc +4.0   0      +18.3  (not read)        (none)  161,049    ``ahm_slice_eco_1.rst``
 ================= =============== ====== ====== ====== ================= ======= ========== =============================

@@ -28,11 +28,11 @@ through `eco/clip.patch`.
 
 - `ahm_slice`: **SIGNOFF PASS**, the whole sign-off command (28 checks).
 - `ahm_stats`: **SIGNOFF PASS**, the whole sign-off command (28 checks).
-- `ahm_top`: **not signed off**. Every check but `drc` passes in one run
-  (28 checks, `levels` and `ir` among them). `drc` runs alone on the same
-  layout, and had not finished at the time of this commit: no M4.S.2
-  marker in the 265 of its 346 windows done, where the first top run found
-  40 (`runs/ahm_top_signoff_2.rst`).
+- `ahm_top`: every check passes on one layout, in two runs: 28 checks
+  (`levels` and `ir` among them) in one, and `drc` alone in the other
+  (346 windows, no marker beyond the stock rules; the pending row that it
+  replaced is gone). No single whole run gave SIGNOFF PASS
+  (`runs/ahm_top_signoff_2.rst`).
 - `ahm_slice_eco` (clipping revision of the slice): **SIGNOFF PASS**, the
   whole sign-off command (28 checks, `frozen` and `equiv` among them), with
   53 cells added and none moved (`runs/ahm_slice_eco_1.rst`).
@@ -59,7 +59,7 @@ through `eco/clip.patch`.
 | outlines | rectangles, as set at RTL freeze | slice 199.962 x 133.920 um, stats 79.434 x 79.110 um, top 953.478 x 171.450 um | `doc/specification.rst`, Outlines as built |
 | routing layers | partitions M6, top M7 | met | sign-off `routing`, floorplan check |
 | static IR drop | 2% per partition, 1% top | slice 0.59%, stats 1.06%, top 0.63% | sign-off `ir`, 1cff44d |
-| DRC | no class beyond a stock block's | partitions pass; top run not finished (265 of 346 windows done, no M4.S.2) | sign-off `drc` |
+| DRC | no class beyond a stock block's | partitions pass; top passes (346 windows, run alone) | sign-off `drc` |
 | SRAM power | 3 mW and 0.4 mW per macro assumed | 3.005 to 3.015 mW per 256x128, 2.40 mW per 64x21 | `make checks`, 1cff44d |
 | cells (estimates) | slice 24,000, stats 20,000, top 10,000 | synthesis 20,152, 19,022, 7,668 | sign-off `size` |
 | power | (none locked) | slice 33.0 mW, stats 15.6 mW, top 155.6 mW in all | sign-off, 1cff44d |
@@ -89,8 +89,6 @@ Closed:
 
 Open (each with its figure in `signoff/pending` where the command judges it):
 
-- The base top's `drc` on this layout had not finished; `signoff/pending`
-  keeps its row until a run passes.
 - The revised top's `frozen` (a `tool:` row, see above) and its `drc`, which
   was stopped to give the base top's run the machine.
 - No single whole sign-off run of either top: each ran in two parts on one
