@@ -203,17 +203,35 @@ early_input = $(if $(filter synth,$(EARLY_FROM)),$(BUILD)/synth.v,$(BUILD)/$(EAR
 early: $(EARLY_FROM)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(early_input)
 
-# The top's floorplan builds each partition to its final stage, ECO included,
-# and its views. Every later make call names the final views too, or the
+# Every level from its RTL to GDS, sign-off and the project's own checks, as one
+# command: make -j3 signoff. Each partition is built to its final stage, ECO
+# included, and its views are written from there; its sign-off then runs while
+# the top is laid out, and the top's sign-off, which reads the partitions'
+# reports, runs last. Every later make call names the final views too, or the
 # partitions' views would be written again from their placed layouts.
-signoff:
-	$(MAKE) eco LEVEL=ahm_top ABSTRACT_FROM=final
-	@status=0; for level in $(LEVELS); do \
-		$(MAKE) check-floorplan LEVEL=$$level CHECK_STAGE=final ABSTRACT_FROM=final || status=1; \
-		signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
-	done; \
-	$(MAKE) checks || status=1; \
+SIGNOFF_JOBS ?= 4
+PARTITION_LEVELS = ahm_slice ahm_stats
+
+.PHONY: $(addprefix views-,$(PARTITION_LEVELS)) $(addprefix signoff-,$(LEVELS)) build-ahm_top
+
+$(addprefix views-,$(PARTITION_LEVELS)): views-%:
+	$(MAKE) --no-print-directory abstract LEVEL=$* ABSTRACT_FROM=final
+
+build-ahm_top: $(addprefix views-,$(PARTITION_LEVELS))
+	$(MAKE) --no-print-directory eco LEVEL=ahm_top ABSTRACT_FROM=final
+
+signoff-ahm_slice signoff-ahm_stats: signoff-%: views-%
+signoff-ahm_top: build-ahm_top $(addprefix signoff-,$(PARTITION_LEVELS))
+
+# A level's floorplan targets and its sign-off both run, and either failure fails it
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	@status=0; \
+	$(MAKE) --no-print-directory check-floorplan LEVEL=$* CHECK_STAGE=final ABSTRACT_FROM=final || status=1; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* || status=1; \
 	exit $$status
+
+signoff: signoff-ahm_top
+	$(MAKE) --no-print-directory checks
 
 clean-level:
 	rm -rf $(BUILD)
