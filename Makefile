@@ -203,35 +203,49 @@ early_input = $(if $(filter synth,$(EARLY_FROM)),$(BUILD)/synth.v,$(BUILD)/$(EAR
 early: $(EARLY_FROM)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(early_input)
 
-# Every level from its RTL to GDS, sign-off and the project's own checks, as one
-# command: make -j3 signoff. Each partition is built to its final stage, ECO
-# included, and its views are written from there; its sign-off then runs while
-# the top is laid out, and the top's sign-off, which reads the partitions'
-# reports, runs last. Every later make call names the final views too, or the
+# Every level from its RTL to GDS, both revisions, sign-off and the project's
+# own checks, as one command: make -j3 -k signoff. Each partition is built to
+# its final stage, ECO included, and its views are written from there; its
+# sign-off then runs while the top is laid out. A top's sign-off reads its
+# partitions' reports and runs last, and the two tops' sign-offs run one after
+# the other. Every later make call names the final views too, or the
 # partitions' views would be written again from their placed layouts.
 SIGNOFF_JOBS ?= 4
-PARTITION_LEVELS = ahm_slice ahm_stats
+PARTITION_LEVELS = ahm_slice ahm_stats ahm_slice_eco
+SIGNOFF_LEVELS = $(LEVELS) ahm_slice_eco ahm_top_eco
 
-.PHONY: $(addprefix views-,$(PARTITION_LEVELS)) $(addprefix signoff-,$(LEVELS)) build-ahm_top
+.PHONY: $(addprefix views-,$(PARTITION_LEVELS)) $(addprefix signoff-,$(SIGNOFF_LEVELS)) \
+	build-ahm_top build-ahm_top_eco signoff-checks signoff-checks-eco
 
 $(addprefix views-,$(PARTITION_LEVELS)): views-%:
 	$(MAKE) --no-print-directory abstract LEVEL=$* ABSTRACT_FROM=final
 
-build-ahm_top: $(addprefix views-,$(PARTITION_LEVELS))
+views-ahm_slice_eco: views-ahm_slice
+
+build-ahm_top: views-ahm_slice views-ahm_stats
 	$(MAKE) --no-print-directory eco LEVEL=ahm_top ABSTRACT_FROM=final
 
-signoff-ahm_slice signoff-ahm_stats: signoff-%: views-%
-signoff-ahm_top: build-ahm_top $(addprefix signoff-,$(PARTITION_LEVELS))
+build-ahm_top_eco: build-ahm_top views-ahm_slice_eco
+	$(MAKE) --no-print-directory eco LEVEL=ahm_top_eco ABSTRACT_FROM=final
+
+signoff-ahm_slice signoff-ahm_stats signoff-ahm_slice_eco: signoff-%: views-%
+signoff-ahm_top: build-ahm_top signoff-ahm_slice signoff-ahm_stats
+signoff-ahm_top_eco: build-ahm_top_eco signoff-ahm_slice_eco signoff-ahm_stats signoff-ahm_top
 
 # A level's floorplan targets and its sign-off both run, and either failure fails it
-$(addprefix signoff-,$(LEVELS)): signoff-%:
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan LEVEL=$* CHECK_STAGE=final ABSTRACT_FROM=final || status=1; \
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* || status=1; \
 	exit $$status
 
-signoff: signoff-ahm_top
+signoff-checks: signoff-ahm_top
 	$(MAKE) --no-print-directory checks
+
+signoff-checks-eco: signoff-ahm_top_eco
+	$(MAKE) --no-print-directory checks-eco
+
+signoff: signoff-checks signoff-checks-eco
 
 clean-level:
 	rm -rf $(BUILD)

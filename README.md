@@ -120,7 +120,7 @@ are installed and are never copied into the repository.
 
 ```sh
 make ci           # the test command: what CI (.ci/run) calls
-make -j3 signoff  # every level from a clean checkout to GDS, then sign-off and the own checks
+make -j3 -k signoff  # every level and both revisions from a clean checkout to GDS, sign-off and the own checks
 make eco LEVEL=ahm_top_eco ABSTRACT_FROM=final   # the clipping revision, from the base's routed databases
 make checks-eco   # scan shift, reset and flat timing of the clipping revision
 ```
