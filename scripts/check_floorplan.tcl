@@ -20,7 +20,9 @@ set targets {
         sides {{lane_* west} {ref_* west} {res_* east} {alarm* east} {ring_* north}}
     }
 }
-set target [dict get $targets $level]
+
+# A revised level keeps its base level's targets
+set target [dict get $targets [regsub {_eco$} $level {}]]
 set slvt_share_max 28.0
 set channel_min 10.0
 set channel_max 10.0
