@@ -161,6 +161,23 @@
     flush_lanes();
   endtask
 
+  // Core reset alone with idle lanes, with the ready bits read while rst_n is
+  // low. The ring keeps its registers through a core reset, so a status copy
+  // that is still on its way when rst_n falls must carry the values from
+  // before it. The delay moves rst_n against the status handshakes.
+  task automatic core_reset_keeps_status(int delay, int slice);
+    flush_lanes();
+    wait_status();
+    repeat (delay) @(posedge clk);
+    #0.1;
+    assert_core_reset();
+    ring_expect(0, 7, 1, 1);
+    ring_expect(1 + slice, 3, 1, 1);
+    #0.1;
+    rst_n = 1'b1;
+    wait_ready();
+  endtask
+
   // The ring's reset synchronizer holds the nodes for two ring_clk edges
   // after ring_rst_n rises, so the first byte that can start a frame is
   // sampled at the third edge.
@@ -451,6 +468,10 @@
     expect_visible(model.last_pass, fourth, "first slot after a ring reset");
     wait_pass();
     expect_results(5);
+    check_status();
+
+    // ready bits through core resets at spread phases
+    for (int k = 0; k < 8; k++) core_reset_keeps_status(7 * k + 3, k % SLICES);
     check_status();
   endtask
 
