@@ -4,7 +4,8 @@ Runs
 One row for each run that decided something. The rows from ``ahm_slice
 signoff`` to ``ahm_top signoff 1`` are the layouts rebuilt from clean at
 commit a55a5a0; those below them come from later flows, named in their
-records. Times are in ps: setup at the
+records. The last two come from ``make signoff`` in a clean checkout of
+commit e437904. Times are in ps: setup at the
 slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, both with 5% OCV
 and the 28 ps and 8 ps uncertainties. Before the clock tree the clocks are
 ideal. Area is the core area. Figures that rest on the SRAMs' typical view
@@ -35,4 +36,6 @@ ahm_top eco 1     timing ECO      +15.8  0      +23.7  (not read)        (none) 
 ahm_top signoff 2 sign-off 2 runs +4.0   0      +18.3  (not read)        0       161,049    ``ahm_top_signoff_2.rst``
 slice_eco 2       whole sign-off  +20.8  0      +8.6   (not read)        0       26,062     ``ahm_slice_eco_1.rst``
 top_eco 1         sign-off no drc +4.0   0      +18.3  (not read)        (none)  161,049    ``ahm_slice_eco_1.rst``
+ahm_top signoff 3 whole sign-off  +4.0   0      +18.3  (not read)        0       161,049    ``make_signoff_1.rst``
+top_eco 2         sign-off 2 runs +4.0   0      +18.3  (not read)        0       161,049    ``make_signoff_1.rst``
 ================= =============== ====== ====== ====== ================= ======= ========== =============================
