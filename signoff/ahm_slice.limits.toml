@@ -21,3 +21,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"               # outline set at RTL freeze: die 199.962 x 133.920 um
+max = 26779.0

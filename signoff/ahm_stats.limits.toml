@@ -21,3 +21,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"               # outline set at RTL freeze: die 79.434 x 79.110 um
+max = 6284.1

@@ -75,3 +75,7 @@ min = 8.0
 [[goal]]
 figure = "bench_stats_pass_cycles"   # FIGURE stats_pass_cycles from the workload run, at the carrier's load
 max = 40000
+
+[[goal]]
+figure = "die_area_um2"               # outline set at RTL freeze: die 953.478 x 171.450 um
+max = 163474.0
