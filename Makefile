@@ -211,6 +211,9 @@ early: $(EARLY_FROM)
 # the other. Every later make call names the final views too, or the
 # partitions' views would be written again from their placed layouts.
 SIGNOFF_JOBS ?= 4
+# A top's sign-off runs alone once the partitions' are done, so it takes more
+# of the machine; its drc windows are most of its time
+TOP_SIGNOFF_JOBS ?= 10
 PARTITION_LEVELS = ahm_slice ahm_stats ahm_slice_eco
 SIGNOFF_LEVELS = $(LEVELS) ahm_slice_eco ahm_top_eco
 
@@ -236,7 +239,7 @@ signoff-ahm_top_eco: build-ahm_top_eco signoff-ahm_slice_eco signoff-ahm_stats s
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan LEVEL=$* CHECK_STAGE=final ABSTRACT_FROM=final || status=1; \
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* || status=1; \
+	signoff run signoff/$*.toml -j $(if $(filter ahm_top%,$*),$(TOP_SIGNOFF_JOBS),$(SIGNOFF_JOBS)) --out build/signoff/$* || status=1; \
 	exit $$status
 
 signoff-checks: signoff-ahm_top
