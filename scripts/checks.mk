@@ -73,13 +73,14 @@ check-reset: sim-models
 # The revised top keeps the base top's own layout. Sign-off's frozen check
 # refuses a start layout equal to the final one, so the files are compared here.
 ECO_TOP_BASE ?= build/ahm_top
+ECO_TOP ?= build/ahm_top_eco
 check-top-eco-unchanged:
 	@status=0; \
 	for file in final.def final.v; do \
-		for side in $(ECO_TOP_BASE) build/ahm_top_eco; do \
+		for side in $(ECO_TOP_BASE) $(ECO_TOP); do \
 			test -s $$side/$$file || { echo "FAIL $$side/$$file is missing"; exit 1; }; \
 		done; \
-		if cmp -s $(ECO_TOP_BASE)/$$file build/ahm_top_eco/$$file; then \
+		if cmp -s $(ECO_TOP_BASE)/$$file $(ECO_TOP)/$$file; then \
 			echo "PASS ahm_top_eco $$file equals $(ECO_TOP_BASE)/$$file"; \
 		else \
 			echo "FAIL ahm_top_eco $$file differs from $(ECO_TOP_BASE)/$$file"; status=1; \
