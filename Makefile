@@ -87,7 +87,7 @@ endef
 LIB_COMMON = $(FLOW_LIB)/common.tcl $(FLOW_LIB)/report.tcl $(FLOW)/setup.tcl
 
 .PHONY: ci synth partition-views floorplan place cts route final eco abstract image \
-	ci-place check-place check-floorplan equivalence early signoff clean-level
+	ci-place check-place check-floorplan equivalence early signoff clean-level timing-report
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "no RTL files for $(LEVEL) (is $(DESIGN_JSON) there?)"; exit 1; }
@@ -173,6 +173,18 @@ abstract: $(if $(filter final,$(ABSTRACT_FROM)),eco,$(ABSTRACT_FROM))
 		for corner in ss ff tt; do CORNER=$$corner STAGE=$(ABSTRACT_FROM) \
 			openroad -no_splash -exit -threads $(THREADS) $(FLOW_LIB)/abstract.tcl || exit 1; done)
 
+# Final timing as sign-off takes it: OpenROAD's extraction of the final DEF,
+# each mode at each corner in a session of its own
+timing-report: eco
+	$(call stage,timing_report,$(BUILD)/final.def $(SDC_FUNC) $(SDC_FUNC:.func.sdc=.shift.sdc) \
+		$(FLOW)/setup.tcl $(FLOW_LIB)/timing_report.tcl $(MACRO_LIBS_SS) $(MACRO_LIBS_FF), \
+		rm -rf $(BUILD)/reports/timing && \
+		for run in func:ss func:ff shift:ss shift:ff; do \
+			MODE=$${run%:*} CORNER=$${run#*:} openroad -no_splash -exit -threads $(THREADS) \
+				$(FLOW_LIB)/timing_report.tcl || exit 1; \
+		done && \
+		grep . $(BUILD)/reports/timing/*.figures)
+
 # Picture of the latest placed database
 image: place
 	openroad -no_splash -exit -threads $(THREADS) scripts/image.tcl > $(BUILD)/logs/image.log 2>&1
@@ -218,7 +230,7 @@ PARTITION_LEVELS = ahm_slice ahm_stats ahm_slice_eco
 SIGNOFF_LEVELS = $(LEVELS) ahm_slice_eco ahm_top_eco
 
 .PHONY: $(addprefix views-,$(PARTITION_LEVELS)) $(addprefix signoff-,$(SIGNOFF_LEVELS)) \
-	build-ahm_top build-ahm_top_eco signoff-checks signoff-checks-eco
+	build-ahm_top build-ahm_top_eco signoff-checks signoff-checks-eco timing-reports
 
 $(addprefix views-,$(PARTITION_LEVELS)): views-%:
 	$(MAKE) --no-print-directory abstract LEVEL=$* ABSTRACT_FROM=final
@@ -248,7 +260,14 @@ signoff-checks: signoff-ahm_top
 signoff-checks-eco: signoff-ahm_top_eco
 	$(MAKE) --no-print-directory checks-eco
 
-signoff: signoff-checks signoff-checks-eco
+# The flow's final timing of every level, as sign-off takes it, beside the sign-offs
+TIMED_LEVELS = $(PARTITION_LEVELS) ahm_top ahm_top_eco
+timing-reports: $(addprefix views-,$(PARTITION_LEVELS)) build-ahm_top build-ahm_top_eco
+	@for level in $(TIMED_LEVELS); do \
+		$(MAKE) --no-print-directory timing-report LEVEL=$$level ABSTRACT_FROM=final THREADS=2 || exit 1; \
+	done
+
+signoff: signoff-checks signoff-checks-eco timing-reports
 
 clean-level:
 	rm -rf $(BUILD)
