@@ -633,6 +633,42 @@ level             die (um)            core (um)           die area (um2)
 ``ahm_top``       953.478 x 171.450   951.318 x 169.290   163,474.0
 ================= =================== =================== ==============
 
+Sizes as built
+~~~~~~~~~~~~~~
+
+The requirements estimate 24,000 cells a slice, 20,000 for the statistics
+partition and 10,000 at the top, about 126,000 in all. Synthesis gives fewer
+in the slice and at the top. These estimates were set from the function
+before any RTL was written, and the RTL implements the whole specification,
+so the synthesized counts are now the planned sizes. No logic was added to
+reach an estimate and none was removed to stay under one.
+``MEDIAN_COMPARATORS`` stays at the planned 16, because the statistics
+partition then lies within 5% of its estimate.
+
+Placement then adds the clock tree, timing and hold repair, scan lockup
+latches and the long-wire buffers of the top, and the taps. A placed
+instance below is a standard cell with all of these, taps included, and
+without fill and decap cells. The top's own cells grow most, because its
+860 um hops between the crossbar, the slices and the statistics partition
+need repeaters.
+
+=================== ========= ========= =========== ====== =========
+level               estimate  synthesis placed      taps   placed
+                                        cells              instances
+=================== ========= ========= =========== ====== =========
+``ahm_slice``       24,000    20,152    26,320      3,498  29,818
+``ahm_stats``       20,000    19,022    21,051      1,138  22,189
+``ahm_top``         10,000    7,668     14,701      8,709  23,410
+four slices, stats  126,000   107,298   141,032     23,839 164,871
+and top
+=================== ========= ========= =========== ====== =========
+
+With the 35 SRAM macros the design has 164,906 placed instances. The
+clipping revision adds 53 cells to each slice and removes 14 that are left
+without loads (26,359 placed cells), and leaves the top's own cells as they are. The figures come from make signoff 2 (synthesis from sign-off's
+``size`` check, placed cells from the final DEFs), whose layouts equal
+those of make signoff 1.
+
 Tracks at the top
 ~~~~~~~~~~~~~~~~~
 
