@@ -39,6 +39,22 @@ sdc = ["constraints/ahm_stats.func.sdc"]
 name = "shift"
 sdc = ["constraints/ahm_stats.shift.sdc"]
 
+# the partition alone, driven from its own ports
+[[extra_bench]]
+top = "ahm_stats_tb"
+files = ["model/ahm_model.sv", "tb/ahm_stats_tb.sv"]
+plusargs = [
+    "+test=passes +seed=1",
+    "+test=passes +seed=2",
+    "+test=waiting +seed=3",
+    "+test=waiting +seed=8",
+    "+test=aborts +seed=4",
+    "+test=aborts +seed=7",
+    "+test=extremes +seed=5",
+    "+test=reset +seed=6",
+    "+test=reset +seed=9",
+]
+
 # metric macros
 [[macro]]
 name = "fakeram7_64x21"
