@@ -11,13 +11,13 @@ SIGNOFF_OUT ?= build/signoff
 ECO_LEVELS = ahm_slice_eco ahm_top_eco
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ahm_top.json"))["files"]))')
 
-.PHONY: checks checks-eco sim-models check-scan check-reset check-reset-eco check-top-eco-unchanged check-latency check-macro-power check-flat-timing \
+.PHONY: checks checks-eco sim-models check-scan check-reset check-reset-eco check-top-eco-unchanged check-latency check-pass-count check-macro-power check-flat-timing \
 	$(addprefix check-scan-,$(LEVELS) $(ECO_LEVELS))
 
 # Every check runs, and the first failure still fails the whole
 checks:
 	@status=0; \
-	for check in check-scan check-reset check-latency check-macro-power check-flat-timing; do \
+	for check in check-scan check-reset check-latency check-pass-count check-macro-power check-flat-timing; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "checks: FAILED"; else echo "checks: PASS"; fi; \
@@ -96,6 +96,14 @@ check-reset-eco: sim-models eco-source
 # Lane port to bank write, measured on the RTL
 check-latency: sim-models
 	$(call bench,latency,$(RTL_MODELS) $(TOP_RTL) tb/ahm_latency_tb.sv,ahm_latency_tb,$(CHECKS)/latency.log)
+
+# The statistics partition's pass count saturates at 255, which takes 256
+# passes, far beyond the sign-off bench's time. STATS_RTL can name a changed
+# copy of the RTL, on which the check must fail.
+STATS_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ahm_stats.json"))["files"]))')
+check-pass-count: CHECK_TIMEOUT = 600
+check-pass-count: sim-models
+	$(call bench,pass count,$(RTL_MODELS) $(STATS_RTL) model/ahm_model.sv tb/ahm_stats_tb.sv tb/ahm_stats_count_tb.sv,ahm_stats_count_tb,$(CHECKS)/pass_count.log)
 
 # SRAM power for the IR analysis, from each partition's sign-off power run
 check-macro-power:
