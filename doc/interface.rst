@@ -143,6 +143,34 @@ port                   dir width   clock   side  meaning
 ``scan_out``           out 8               any   scan chain outputs
 ====================== === ======= ======= ===== ========================================
 
+The pass control behind these ports is defined in the specification. A test
+of the partition alone also needs the cycles in which its outputs answer,
+which are given below for an event in cycle ``c``. ``cfg_swap`` is taken in
+any cycle with ``rst_n`` high, the first one after a reset included, and the
+configuration inputs are read only in that cycle. A status change is a
+change of ``PASS_COUNT`` or ``OVERRUN_COUNT``, or of whether a pass runs or
+waits.
+
+================================= =====================================================
+event in cycle ``c``              outputs
+================================= =====================================================
+``cfg_swap``, no stream running   ``rb_req`` for the new pass in cycle ``c + 2``
+last transfer, a pass waiting     ``rb_req`` for the waiting pass in cycle ``c + 2``
+first offer of the last word      ``stat_pass_cycles`` reads ``c`` less the cycle of
+                                  the pass's ``cfg_swap`` (at most 65535) from cycle
+                                  ``c + 1``
+a status change                   ``stat_pass_count``, ``stat_overrun_count`` and
+                                  ``stat_busy`` show it by cycle ``c + 4``
+``rst_n`` low                     ``cfg_swap`` and the readback buses are ignored, and
+                                  from cycle ``c + 1`` ``res_tvalid``, ``rb_req`` and
+                                  ``stat_busy`` are low and ``alarm`` and the status
+                                  outputs are zero
+================================= =====================================================
+
+An unclean pass ends in the cycle in which the last of the four ``rb_last``
+beats arrives. For example, a swap in cycle 100 while the partition is idle
+raises ``rb_req`` in cycle 102 and ``stat_busy`` by cycle 104.
+
 Configuration ring
 ------------------
 
