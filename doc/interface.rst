@@ -81,13 +81,16 @@ port                  dir width clock   side  meaning
 ``lane_symbol_end``   in  1     ``clk`` north the beat carried ``lane_tlast``
 ``lane_slot_end``     in  1     ``clk`` north the beat carried ``lane_tuser[64]``
 ``lane_epoch``        in  2     ``clk`` north the beat's epoch, bit 0 is the page
-``cfg_subband_width`` in  8     ``clk`` north ``SUBBAND_WIDTH``, taken on the slot-end beat
+``cfg_subband_width`` in  8     ``clk`` north ``SUBBAND_WIDTH``, taken with the slot-end
+                                              beat, and in every cycle up to and
+                                              including the first beat after reset
 ``stat_drop_count``   out 8     ``clk`` north ``DROP_COUNT``
 ``stat_hazard_count`` out 8     ``clk`` north ``HAZARD_COUNT``
 ``stat_clip_count``   out 8     ``clk`` north ``CLIP_COUNT``, zero in the base revision
 ``stat_ready``        out 1     ``clk`` north bank clear done (``READY``)
 ``rb_req``            in  1     ``clk`` south start a readback
-``rb_req_epoch``      in  2     ``clk`` south epoch of the slot to read back
+``rb_req_epoch``      in  2     ``clk`` south epoch of the slot to read back, read
+                                              only while ``rb_req`` is high
 ``rb_valid``          out 1     ``clk`` south readback beat valid
 ``rb_data``           out 64    ``clk`` south a quarter record, bits 63:0 first
 ``rb_last``           out 1     ``clk`` south final beat of the readback
@@ -271,6 +274,19 @@ must accept each of them.
        is lost. From four cycles on, the first write has landed and both
        updates count.
      - ``HAZARD_COUNT``
+   * - A beat or a readback before ``stat_ready`` rises, and the bank clear
+       after reset
+     - The clear issues row ``r`` of banks 0 and 1 in cycle ``2r`` and of
+       banks 2 and 3 in cycle ``2r + 1``, where cycle 0 is the first cycle in
+       which the slice's ``rst_n`` is high, and each clear write reaches the
+       macro pins four cycles after it is issued. ``stat_ready`` rises in
+       cycle 517. An update or a readback read takes the bank's read slot
+       ahead of the clear, and the row that the clear would have issued in
+       that slot keeps what it held. A beat that reaches the slice's ports in
+       cycle 255 or later finds page 0 clean and is accumulated as after
+       ``READY``, and a readback of that page is exact. Page 1 then holds
+       stale rows until it has been read back once.
+     -
    * - Readback and updates on one bank
      - Updates take every read slot they need and are never delayed. The
        readback reads in the read slots left free and writes the record back
