@@ -39,6 +39,19 @@ sdc = ["constraints/ahm_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/ahm_slice.shift.sdc"]
 
+# own bench of the slice at its ports
+[[extra_bench]]
+top = "ahm_slice_tb"
+files = ["build/eco/source/model/ahm_model.sv", "build/eco/source/tb/ahm_slice_tb.sv"]
+plusargs = [
+    "+test=request_epoch +seed=1",
+    "+test=request_epoch +seed=2",
+    "+test=width +seed=1",
+    "+test=width +seed=2",
+    "+test=clear +seed=1",
+    "+test=clear +seed=2",
+]
+
 # bank macros
 [[macro]]
 name = "fakeram_256x128"
