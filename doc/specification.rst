@@ -472,6 +472,77 @@ within its own symbol period. Two symbols back to back at full rate would
 take the pass past 40,000 cycles. The figures also assume that ``res_tready``
 stays high, because a stalled stream adds its stall to the pass.
 
+Schedule of the median engine and the stream
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The last two steps of a pass follow a fixed schedule. The engine fetches a
+window's nine values from one metric macro, one read a cycle, and each value
+returns three cycles after its read, so a fetch takes 13 cycles. It fetches
+the next window while it works on the current one. With ``C`` compare units
+the work on a window takes 2 x ceil(36/C) + ceil(9/C) + 6 cycles: the pair
+steps of the median round and of the deviation round, the distance steps,
+two counts, two selections, the product and the flag test. The engine takes
+the next window in the cycle of the flag test when its fetch is complete,
+so a window lasts the longer of the two.
+
+=========== ========== ========== ==================== ===================
+units       work       fetch      cycles a window      engine, 320 windows
+=========== ========== ========== ==================== ===================
+8           18         13         18                   5,774
+16          13         13         13                   4,174
+32          11         13         13                   4,172
+=========== ========== ========== ==================== ===================
+
+The engine's length is the first fetch, 319 windows, the work on the last
+window and one cycle to report done, 13 + 319 x 13 + 13 + 1 = 4,174 cycles
+with 16 units. More units than 16 gain only the two cycles of the last
+window's work. With 8 units the engine takes about twice the
+2,880 cycles assumed above, which brings the worst case to about 37,000
+cycles, still within the bound. The stream reads one antenna at a time and,
+with ``res_tready`` high, offers its first word six cycles after the engine
+is done and every later word four cycles after the one before. Its last word
+is first offered 6 + 63 x 4 = 258 cycles after done, so a pass ends exactly
+4,174 + 258 = 4,432 cycles after its median engine starts.
+
+What comes before the median engine depends on the read slots that beats
+leave free, so at the carrier's load, and in any test that sends beats
+during the readback, only the 40,000-cycle bound applies to the whole pass.
+In the workload run, for example, the four passes whose readback met the
+next slot's beats took 8,284 to 8,549 cycles in ``PASS_CYCLES``, each 4,432
+cycles plus 3,852 to 4,117 before the engine started.
+
+The whole pass is exact when it starts at its own swap with no pass
+running or waiting, no beat is offered from the slot-end beat until its last
+result word, and ``res_tready`` stays high. The readback then runs at the
+bus's rate, and with 16 units ``PASS_CYCLES`` is exactly 2,122 + 4,432 =
+6,554. The 2,122 cycles from ``cfg_swap`` to the start of the engine are
+counted at ``u_slice0``, the slice farthest from the partition:
+
+================================================================ =======
+step                                                             cycles
+================================================================ =======
+swap registered, pass started and ``rb_req`` sent                2
+request transport to ``u_slice0``                                4
+request taken and readback started                               2
+first record read, up to its first beat                          4
+512 records at four cycles, from the first beat to the last      2,062
+transport to the partition and the lane's input register         5
+lane done                                                        1
+metric unit, the last antenna of each of the four lanes          42
+total                                                            2,122
+================================================================ =======
+
+Consecutive antennas sit in banks of opposite read phase, so each of the 15
+changes of antenna costs the readback one cycle, and the last beat leaves
+511 x 4 + 3 + 15 = 2,062 cycles after the first. The metric unit works on
+one antenna for eight cycles, so the four last antennas and its pipeline
+take the 42 cycles. At the ports the same pass is six cycles longer,
+counted in clock edges from the edge that takes the slot-end beat to the
+first edge that sees the last word: four to ``cfg_swap``, one for the result
+port register, and one because a word is seen at the edge that ends its
+first cycle on the port. The ``pass_length`` run of the top's second
+testbench checks both figures on four such passes.
+
 Clocks, resets and configuration
 --------------------------------
 
