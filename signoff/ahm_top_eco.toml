@@ -2,6 +2,14 @@
 include = "signoff/ahm_top.limits.toml"
 design = "designs/ahm_top_eco.json"
 
+# Second testbench of the top: reference levels, the exact length of an idle
+# pass and readback stops
+[[extra_bench]]
+top = "ahm_top_extra_tb"
+files = ["build/eco/source/model/ahm_model.sv", "build/eco/source/tb/ahm_top_extra_tb.sv"]
+inc = ["build/eco/source/tb"]
+plusargs = ["+test=reference", "+test=pass_length", "+test=readback_stop"]
+
 # Stage of the layout and folder of the partitions' views, so that a check can
 # run on an earlier database (-D stage=place). The slice's build folder may
 # point at a copy of its final layout (-D slice_build=DIR), and each
