@@ -44,8 +44,12 @@ While we derived the figures, the engine was found to take 13 cycles a
 window, where the earlier budget counted comparisons only, 1,440 cycles for
 the 320 windows. With 8 units it takes 5,774 cycles, not 2,880, and the
 worst case grows to about 37,000 cycles, still within the bound. The
-specification now says so. With 32 units the fetch sets the pace and the engine is only two
-cycles faster than with 16.
+specification now says so. With 32 units the fetch sets the pace and the
+engine is only two cycles faster than with 16. We checked both by running
+``pass_length`` on a copy of the RTL in our own folder with the default of
+``MEDIAN_COMPARATORS`` changed: the idle pass took 8,154 cycles with 8 units
+and 6,552 with 32, which is 2,122 + 5,774 + 258 and 2,122 + 4,172 + 258 as
+the specification's table gives.
 
 Mutant 12
 ---------
