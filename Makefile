@@ -267,10 +267,12 @@ timing-reports: $(addprefix views-,$(PARTITION_LEVELS)) build-ahm_top build-ahm_
 		$(MAKE) --no-print-directory timing-report LEVEL=$$level ABSTRACT_FROM=final THREADS=2 || exit 1; \
 	done
 
-signoff: signoff-checks signoff-checks-eco timing-reports
+# The hand-off views follow once every sign-off has ended, passed or not
+signoff: signoff-checks signoff-checks-eco timing-reports .WAIT handoff
 
 clean-level:
 	rm -rf $(BUILD)
 
 include scripts/checks.mk
 include eco/eco.mk
+include scripts/handoff.mk
