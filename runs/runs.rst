@@ -38,4 +38,5 @@ slice_eco 2       whole sign-off  +20.8  0      +8.6   (not read)        0      
 top_eco 1         sign-off no drc +4.0   0      +18.3  (not read)        (none)  161,049    ``ahm_slice_eco_1.rst``
 ahm_top signoff 3 whole sign-off  +4.0   0      +18.3  (not read)        0       161,049    ``make_signoff_1.rst``
 top_eco 2         sign-off 2 runs +4.0   0      +18.3  (not read)        0       161,049    ``make_signoff_1.rst``
+handoff 1         hand-off views  +4.0   0      +18.3  (not read)        (none)  161,049    ``handoff_1.rst``
 ================= =============== ====== ====== ====== ================= ======= ========== =============================
