@@ -104,7 +104,7 @@ $(HANDOFF_LEVEL_WORK)/abstract.done: $(HANDOFF_LEVEL_WORK)/final.def $(SDC_FUNC)
 
 # Constraints with the port budgets resolved on the final layout, one file for
 # each mode and corner, because each corner picks its own reference register
-HANDOFF_SESSION = LEVEL=$(LEVEL) DESIGN_TOP=$(DESIGN_TOP) NETLIST=$(BUILD)/final.v \
+HANDOFF_DESIGN = LEVEL=$(LEVEL) DESIGN_TOP=$(DESIGN_TOP) NETLIST=$(BUILD)/final.v \
 	HANDOFF_LEFS="$(TECH_LEF) $(CELL_LEFS) $(KIT_LEFS) $(call partition_views,.lef)"
 
 $(HANDOFF_LEVEL_WORK)/sdc.done: $(HANDOFF_LEVEL_WORK)/abstract.done $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/final.v \
@@ -116,7 +116,7 @@ $(HANDOFF_LEVEL_WORK)/sdc.done: $(HANDOFF_LEVEL_WORK)/abstract.done $(SDC_FUNC) 
 		case $$corner in ss) libs="$(call timing_libs,SS) $(KIT_LIBS) $(call partition_views,_ss.lib)";; \
 			ff) libs="$(call timing_libs,FF) $(KIT_LIBS) $(call partition_views,_ff.lib)";; esac; \
 		echo "handoff $(LEVEL): $$mode constraints at $$corner"; \
-		$(HANDOFF_SESSION) HANDOFF_LIBS="$$libs" MODE=$$mode CORNER=$$corner \
+		$(HANDOFF_DESIGN) HANDOFF_LIBS="$$libs" MODE=$$mode CORNER=$$corner \
 			SDC=$(SDC_FUNC:.func.sdc=.$$mode.sdc) SPEF=$(HANDOFF_LEVEL_WORK)/abstract/$(LEVEL).spef \
 			OUT=$(HANDOFF_LEVEL_WORK)/sdc/$(LEVEL)_$${mode}_$$corner.sdc \
 			openroad -no_splash -exit -threads $(HANDOFF_THREADS) scripts/handoff_sdc.tcl \

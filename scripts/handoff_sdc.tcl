@@ -17,20 +17,20 @@ link_design $::env(DESIGN_TOP)
 read_spef $::env(SPEF)
 
 # The budgets count from the register nearest the mean clock arrival, which
-# the SDC's helper picks from the built tree of this corner alone
+# sign-off's at_mean_arrival picks from the built tree of this corner alone
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 write_sdc -no_timestamp $out.body
 
-# Header, and a check that nothing still needs the helper
+# Header, and a check that nothing still needs sign-off's procedures
 set channel [open $out.body]
 set body [read $channel]
 close $channel
 file delete $out.body
 if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff} $body]} {
-    error "handoff_sdc: $out still names the helper"
+    error "handoff_sdc: $out still calls sign-off's procedures"
 }
 set budgets [regexp -all -line {^set_(input|output)_delay [0-9.]+ } $body]
 if {$budgets == 0} {
