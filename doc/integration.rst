@@ -1,50 +1,73 @@
 Quemado-AHM integration notes
 =============================
 
-The antenna health monitor is delivered to radio unit integration as one
-hardened block, ``ahm_top``, in ASAP7. Inside it stand four copies of the
-slice partition (``ahm_slice``, ``u_slice0`` to ``u_slice3``) and one
-statistics partition (``ahm_stats``, ``u_stats``), each hardened on its own.
-The radio unit places ``ahm_top`` as a macro. The partition views are handed
-over as well, so that timing can be run flat and each level can be checked
-on its own.
+The antenna health monitor reaches radio unit integration as one hardened
+block, ``ahm_top``, in ASAP7 at 1.06 GHz. It is 953.478 x 171.450 um and
+holds four copies of the slice partition (``ahm_slice``, ``u_slice0`` to
+``u_slice3``) and one statistics partition (``ahm_stats``, ``u_stats``),
+each hardened on its own, with 35 SRAM macros from the kit inside them. The
+radio unit places ``ahm_top`` as a macro. The partitions' views come with
+it, so that the block can be timed flat and each level checked alone.
 
-Two revisions ship. The base revision carries each sample's clip flag to the
-bank write stage and ignores it. The ECO revision stops clipped samples from
-updating any accumulator and counts them per slice in ``CLIP_COUNT``. Both
-have the same ports, outline, macros, pins and clock tree.
+Two revisions ship with the same ports, outline, pins, macros and clock
+tree. The base revision drives ``CLIP_COUNT`` with zero. In the clipping
+revision a sample flagged as ADC-clipped updates no accumulator and each
+slice counts it in ``CLIP_COUNT`` (register 2 of ring nodes 1 to 4). The
+ECO on each slice adds 53 cells and removes 14 that were left without
+loads, and moves none. The top's own layout is the same file in both
+revisions.
 
-Nothing listed below has been built yet. The design is not signed off at any
-level.
+What stands where in sign-off is in the README. In short, ``ahm_slice``,
+``ahm_stats``, ``ahm_top`` and the revised slice give SIGNOFF PASS. The
+revised top passes every check but ``frozen``, which the sign-off command
+cannot run on a layout that did not change, so the revised top is not
+signed off; ``make check-top-eco-unchanged`` shows that its own layout is
+the base top's, file for file.
 
 Hand-off views
 --------------
 
-Every view is built by the Makefile from a clean checkout. None is kept in
-the repository.
+``make handoff`` writes the views of both revisions from the final
+databases, ``build/handoff/base`` and ``build/handoff/clip``, and reads each
+one back before it counts. ``make -j3 -k signoff`` builds them too. Each
+folder has a manifest with the sha256 of every file, the commit and the
+sign-off verdict of each level from the run that built it.
 
-=========================== =========== ============= ============= =============
-view                        ``ahm_top`` ``ahm_slice`` ``ahm_stats`` state
-=========================== =========== ============= ============= =============
-GDS                         yes         yes           yes           not built yet
-LEF abstract                yes         yes           yes           not built yet
-Liberty, slow corner        yes         yes           yes           not built yet
-Liberty, fast corner        yes         yes           yes           not built yet
-gate netlist                yes         yes           yes           not built yet
-SPEF, slow and fast         yes         yes           yes           not built yet
-SDC, ``func`` and ``shift`` yes         yes           yes           not built yet
-=========================== =========== ============= ============= =============
+======= ========================================================== =====
+view    contents                                                   files
+======= ========================================================== =====
+GDS     final layout; the top's with the partitions merged in      1
+LEF     abstract with pins and obstructions on every routing layer 1
+Liberty SS 0.63 V 100 C, TT 0.7 V 25 C and FF 0.77 V 0 C           3
+netlist final gate netlist with scan; the top's keeps the
+        partitions as instances                                    1
+SPEF    slow and fast corners, from the final layout               2
+SDC     ``func`` and ``shift`` at SS and FF, budgets as numbers    4
+======= ========================================================== =====
 
-The slow corner is SS at 0.63 V and 100 C and the fast corner is FF at 0.77
-V. Each Liberty view will be written from a session with one corner loaded
-and from an SDC without a driving cell on the clock port, so that its arcs do
-not carry the slow corner's figures or the clock driver's delay. The LEF is
-the same in both revisions. The GDS, netlist, SPEF and Liberty differ, and
-the ECO's added and moved cells are listed with its sign-off.
+Every level has these files, named after it, for example
+``ahm_top_func_ss.sdc``. In the clipping revision the revised slice's files
+are named ``ahm_slice_eco``, while the cell inside them is ``ahm_slice``, so
+the top's netlist links them unchanged. The SDC comes once for each corner, because the register from
+whose clock arrival the port budgets count is picked at each corner. The
+kit has one set of RC rules, so the slow and fast SPEF hold the same
+extraction. The LEF is the same in both revisions; the slice's GDS,
+netlist, SPEF and Liberty differ.
 
-The SRAM macros (``fakeram_256x128`` and ``fakeram7_64x21``) come from the
-ASAP7 kit and are not part of the hand-off. Their Liberty is a typical view
-only, so every timing figure through a macro is an estimate.
+Before a revision's manifest is written, every view is read back. The LEF
+and Liberty link the top's netlist in OpenROAD at each corner, each GDS has
+one top cell of its level's name and the LEF's size, and the top timed from
+the hand-off netlists, SPEF and SDC gives sign-off's setup and hold figures
+within 2 ps at SS and FF in both modes (``runs/handoff_1.rst``).
+
+The partitions' Liberty views are written by OpenROAD from the final DEF,
+extracted with the kit's rules, one corner in each session and from an SDC
+without a driving cell on the clock port. With several corners loaded, every
+view would carry the slow corner's clock-to-output, and the driving cell
+would add its delay to every arc. The SRAM macros (``fakeram_256x128`` and
+``fakeram7_64x21``) are the kit's and are not part of the hand-off. Their
+Liberty is a typical view only, which stands in at every corner with a 10%
+derate, so every timing and power figure through a macro is an estimate.
 
 Clocks and resets
 -----------------
@@ -54,7 +77,7 @@ port           side    period                notes
 ============== ======= ===================== =====================================
 ``clk``        west    0.943 ns (1.06 GHz)   10 ns in ``shift``
 ``ring_clk``   north   10 ns                 asynchronous to ``clk``
-``rst_n``      west    none                  asserted asynchronously, active low
+``rst_n``      north   none                  asserted asynchronously, active low
 ``ring_rst_n`` north   none                  asserted asynchronously, active low
 ============== ======= ===================== =====================================
 
@@ -63,22 +86,59 @@ asserted alone. ``lane_tready`` and ``res_tvalid`` drop in the cycle in
 which ``rst_n`` falls. After ``rst_n`` is released the core stretches its
 reset to at least 64 cycles, clears every bank and asks the ring for a fresh
 commit. ``lane_tready`` rises only when all of this is done, and
-``CORE_STATUS`` bit 0 shows it on the ring. The FFT must simply hold its
-first beat until ``lane_tready`` is high. A ring reset alone leaves the core
+``CORE_STATUS`` bit 0 shows it on the ring. The FFT must hold its first
+beat until ``lane_tready`` is high. A ring reset alone leaves the core
 running and makes it take the default configuration at its next slot
 boundary.
 
 Port timing
 -----------
 
-The port budgets are external delays in ``func``, taken from the clock edge
-at the port, and are listed with the top ports in the interface document.
-The radio unit's logic must meet them on its side. For example, the lane
-inputs must be valid at the ports within 380 ps of the ``clk`` edge, and the
-results are valid 425 ps before the next edge. The ring ports have 4 ns each
-way on ``ring_clk``. Every port is characterized with a ``BUFx4_ASAP7_75t_R``
-driver and a 5 fF load, and a larger load must be buffered outside. The
-scan ports are timed only in ``shift``.
+The port budgets are external delays in ``func``. They count from the clock
+arrival at the block's port registers, as the SDC in the hand-off states it
+for each port group, and the radio unit's logic must meet them on its side.
+The lane inputs must be valid within 380 ps of that edge, the reference
+within 470 ps, and the results are valid 425 ps before the next edge. The
+ring ports have 4 ns each way on ``ring_clk``. Every port is characterized
+with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load; a larger load must be
+buffered outside. The scan ports are timed only in ``shift``.
+
+================== ========== ========== ========== ==========
+level              setup, SS  hold, FF   IR drop    power
+================== ========== ========== ========== ==========
+``ahm_top``        +4.0 ps    +18.3 ps   0.63%      155.6 mW
+``ahm_slice``      +20.8 ps   +8.4 ps    0.59%      33.0 mW
+``ahm_stats``      +30.4 ps   +10.1 ps   1.06%      15.6 mW
+================== ========== ========== ========== ==========
+
+The margins are sign-off's, in ``func``, with 5% OCV and extracted
+parasitics, from make signoff 2. The top is timed there on the partitions'
+Liberty views. The top's thinnest paths all start at the lane inputs, the
+worst at ``lane_tvalid`` into the lane capture clock gate, so the 380 ps
+budget of the lanes is the one to keep. Power is the sign-off workload's at
+the typical corner: the top's figure holds the four slices and the
+statistics partition, whose SRAMs take about 147 mW of it.
+
+Pins
+----
+
+Signal pins are on M4 on the west and east edges and on M5 on the north and
+south edges. Positions are measured from the block's lower left corner.
+
+===== ===== ================================================= ===================
+edge  layer ports                                             span
+===== ===== ================================================= ===================
+west  M4    ``lane_tdata`` (256), ``lane_tuser`` (65),        y 2.5 to 168.0 um
+            ``lane_tlast``, ``lane_tvalid``, ``lane_tready``,
+            ``ref_tdata`` (32), ``clk`` (y 85.7),
+            ``scan_en``, ``scan_in`` (8)
+east  M4    ``alarm`` (64), ``res_tdata`` (64),               y 12.6 to 168.0 um
+            ``res_tlast``, ``res_tready``, ``res_tvalid``
+north M5    ``ring_clk``, ``ring_in`` (8), ``ring_rst_n``     x 5.0 to 23.0 um
+north M5    ``rst_n``                                         x 476.7 um
+north M5    ``scan_out[7]``, ``ring_out`` (8)                 x 873.5 to 948.3 um
+south M5    ``scan_out[6:0]``                                 x 77.9 to 792.3 um
+===== ===== ================================================= ===================
 
 Supplies and layers
 -------------------
@@ -88,16 +148,12 @@ supply pins are the vertical M7 straps that run over the whole die, for
 ``VDD`` and ``VSS``. M8 and M9 above the block are free for the radio unit,
 whose grid must land on the M7 straps along their length.
 
-The static IR drop inside the block, from its M7 pins to any cell, is
-budgeted at 3% of the supply, 2% in each partition and 1% at the top. The
-radio unit's own drop down to the M7 pins comes on top of that and must be
-budgeted by the radio unit. The IR analysis holds at least 3 mW in each of
-the 32 bank macros and 0.4 mW in each of the three metric macros, about
-97 mW of macro power in all. The logic's power will be read from the sign-off
-power run of the workload and is not known yet.
-
-The layers of the signal pins on each edge are set by the top's floorplan
-and are not fixed yet.
+The static IR drop from the M7 pins to any cell is budgeted at 3% of the
+supply, 2% in each partition and 1% at the top, and the table above gives
+each level's drop in the sign-off workload. The radio unit's own drop down
+to the M7 pins comes on top of that and is the radio unit's to budget. The
+IR analysis holds at least 3 mW in each of the 32 bank macros and 0.4 mW in
+each of the three metric macros.
 
 Configuration ring
 ------------------
@@ -115,24 +171,36 @@ Scan
 ----
 
 Every functional flop except the reset and crossing synchronizers is a scan
-flop. Each partition has eight chains, and the top joins them in floorplan
-order into eight top-level chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
-with lockup latches where a chain crosses between levels. In ``shift``
-``scan_en`` is 1, every clock runs at 100 MHz and every clock gate is open.
-A chain never mixes ``clk`` and ``ring_clk`` flops. Which top-level chain
-carries the ring's flops, and the length of each chain, are not fixed yet.
+flop. In ``shift`` ``scan_en`` is 1, every clock runs at 100 MHz and every
+clock gate is open. Each partition has eight chains, and the top joins them
+into eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with lockup
+latches where a chain crosses between levels. Top chains 0 to 5 each pass
+one chain of every partition, chain 6 passes chains 6 and 7 of every
+partition, and chain 7 holds the ``ring_clk`` flops alone. A chain whose
+length is odd inverts, because every scan flop drives its next one from QN.
 
-Estimates
----------
+====== ============ ================ =================
+chain  clock        length, base     length, clipping
+====== ============ ================ =================
+0      ``clk``      3,336            3,336
+1      ``clk``      3,337            3,337
+2      ``clk``      3,341            3,341
+3      ``clk``      3,337            3,337
+4      ``clk``      3,337            3,337
+5      ``clk``      3,341            3,341
+6      ``clk``      6,345            6,389
+7      ``ring_clk`` 336              336
+====== ============ ================ =================
 
-These figures rest on estimates and will change with the first synthesis
-and the first layouts:
+``make checks`` shifts a pattern through every chain of the final netlists
+of every level, and ``make checks-eco`` those of the clipping revision.
 
-* the outlines (slice about 205 x 136 um, statistics partition about
-  80 x 80 um, top about 970 x 171 um)
-* the cell counts (24,000 a slice, 20,000 in the statistics partition, 10,000
-  at the top, about 126,000 placed instances in all with 35 macros)
-* every figure that rests on the typical-only SRAM Liberty, which includes
-  macro timing at both corners and macro power
-* the pass length of about 8,000 cycles at the carrier's load and about
-  34,100 in the worst case, against the bound of 40,000.
+Rebuilding the views
+--------------------
+
+Every view is built from a clean checkout with ``make -j3 -k signoff``,
+which lays out each level, signs it off, runs the project's own checks and
+writes the hand-off. ``make handoff`` alone rewrites the views from the
+final databases already built. The build needs the tools listed in
+``tools/README.rst``, the ASAP7 kit where it is installed, and about 20 GB
+under ``build/``.
