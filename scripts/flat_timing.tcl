@@ -22,10 +22,19 @@ proc input {file} {
 # Libraries
 # One corner a session, as sign-off times them, so that the port budgets
 # count from this corner's clock arrival alone. The SRAMs have a typical
-# view only, which stands in at both corners.
+# view only, which stands in at both corners. Where sign-off keeps its own
+# copy of a kit library, that copy is read: in it the clock gates' arcs carry
+# no when condition, which would stop every gated clock while scan_en holds SE
+# high in the shift mode.
+set copies 0
 foreach lib [concat $::env(LIBS_$corner) $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x21.lib] {
+    if {[file exists $out/$top/liberty$lib]} {
+        set lib $out/$top/liberty$lib
+        incr copies
+    }
     read_liberty [input $lib]
 }
+puts "flat_timing: $copies libraries read from sign-off's copies in $out/$top/liberty"
 
 # Netlists as sign-off exported them, which its parasitics name
 set levels [expr {$top_module in $partitions ? [list $top] : [concat [dict values $levels_of] $top]}]
@@ -55,46 +64,116 @@ foreach {instance partition} $instances {
 }
 
 # Only drivers of nothing may lack parasitics: unused outputs and inputs
-set unloaded 0
+set unloaded {}
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {
     if {[get_property [get_cells -of_objects $pin] is_hierarchical]} continue
     set net [get_nets -quiet -of_objects $pin]
     if {![llength $net]} {
-        incr unloaded
+        dict set unloaded [get_full_name $pin] 1
         continue
     }
     # A net that leaves a partition is named after the partition's pin
     set name [get_full_name $net]
     if {[llength [get_pins -quiet -of_objects $net]] < 2 && ![llength [get_ports -quiet $name]]
         && ![llength [get_pins -quiet $name]]} {
-        incr unloaded
+        dict set unloaded [get_full_name $pin] 1
     }
 }
 foreach port [get_ports -filter "direction == input" *] {
     set net [get_nets -quiet [get_full_name $port]]
     if {![llength $net] || ![llength [get_pins -quiet -of_objects $net]]} {
-        incr unloaded
+        dict set unloaded [get_full_name $port] 1
     }
 }
-report_parasitic_annotation > $report_dir/annotation.rpt
+
+# Each driver without parasitics is named, so that one loaded net cannot hide
+# behind an unloaded one in the count
+report_parasitic_annotation -report_unannotated > $report_dir/annotation.rpt
 set channel [open $report_dir/annotation.rpt]
 set annotation [read $channel]
 close $channel
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially unannotated drivers} $annotation \
+        -> unannotated listed partial]} {
     error "flat_timing: cannot read $report_dir/annotation.rpt"
 }
+set drivers {}
+foreach line [split $listed \n] {
+    if {[string trim $line] ne ""} {
+        lappend drivers [string trim $line]
+    }
+}
+if {[llength $drivers] != $unannotated} {
+    error "flat_timing: $report_dir/annotation.rpt names [llength $drivers] of $unannotated unannotated drivers"
+}
+set loaded {}
+foreach driver $drivers {
+    if {![dict exists $unloaded $driver]} {
+        lappend loaded $driver
+    }
+}
+
+# Port budgets from the top's own registers
+# The SDC's helper counts each port budget from the register nearest the mean
+# clock arrival of all the registers it sees. Flat, most of them lie in the
+# partitions, whose tree ends later than the top's. The top's sign-off reads
+# the partitions as blocks and so averages the top's own registers alone. Once
+# the SDC has sourced the helper, its register list is cut down to those.
+set ::partition_instances [dict keys $instances]
+set ::own_registers_only 0
+proc own_registers_only {args} {
+    if {[info procs ::clock_arrival::latencies] eq ""
+        || [string match "*every_latency*" [info body ::clock_arrival::latencies]]} {
+        return
+    }
+    catch {rename ::clock_arrival::every_latency {}}
+    rename ::clock_arrival::latencies ::clock_arrival::every_latency
+    proc ::clock_arrival::latencies {{skip {}}} {
+        dict map {clock pins} [every_latency $skip] {
+            dict filter $pins script {pin corners} {
+                expr {[lindex [split [sta::get_full_name $pin] /] 0] ni $::partition_instances}
+            }
+        }
+    }
+    set ::own_registers_only 1
+}
+trace add execution source leave own_registers_only
 
 # Constraints of the top in this mode, with the clocks propagated through the built trees
 set ::clock_tree_built 1
 read_sdc [input constraints/$top_module.$mode.sdc]
 set_propagated_clock [all_clocks]
+trace remove execution source leave own_registers_only
 
-# Port paths go in a group of their own and do not count here. The SDC sets
-# the port budgets from the mean clock arrival of the registers it sees, which
-# flat are mostly the partitions' registers, so the budgets move away from the
-# top's own port registers. The top's sign-off run times the ports as
-# specified.
+if {$expected && (!$::own_registers_only || ![array exists ::clock_arrival::chosen])} {
+    error "flat_timing: constraints/$top_module.$mode.sdc set no port budget from the clock arrival"
+}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),(.*)$} $key -> clock reference
+    if {[lindex [split $reference /] 0] in $::partition_instances} {
+        error "flat_timing: the $clock port budgets count from $reference inside a partition"
+    }
+    puts [format "flat_timing: %s port budgets count from %s, clock arrival %.1f ps" $clock $reference \
+        [get_property [get_pins $reference] arrival_max_rise]]
+}
+
+# Every register sees its active clock edge. A clock gate whose arcs a
+# library condition stops passes only the falling edge, and the registers
+# behind it then drop out of timing without a warning.
+sta::worst_slack_cmd max
+set stopped {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge ne "" && ![dict size [::clock_arrival::at_vertex $vertex $edge]]} {
+        lappend stopped [get_full_name $pin]
+    }
+}
+if {[llength $stopped]} {
+    error "flat_timing: [llength $stopped] register clock pins see no active clock edge in $mode at $corner\
+        ([join [lrange $stopped 0 4] {, }])"
+}
+
+# Port paths are judged like the others, in a group of their own for the reports
 group_path -name ports -from [all_inputs]
 group_path -name ports -to [all_outputs]
 
@@ -117,18 +196,20 @@ foreach {check side} {setup max hold min} {
         error "flat_timing: no $check paths between registers"
     }
     set slack [tcl::mathfunc::min {*}$worst]
-    set verdict [expr {$slack < 0 ? "FAIL" : "PASS"}]
-    if {$slack < 0} {
+    set port_slack [expr {[llength $ports] ? [format "%.1f ps" [tcl::mathfunc::min {*}$ports]] : "none"}]
+    set verdict [expr {$slack < 0 || [tcl::mathfunc::min 0 {*}$ports] < 0 ? "FAIL" : "PASS"}]
+    if {$verdict eq "FAIL"} {
         incr failed
     }
-    set port_slack [expr {[llength $ports] ? [format "%.1f ps" [tcl::mathfunc::min {*}$ports]] : "none"}]
     puts [format "%s %s %s %s: worst slack %.1f ps inside, %s at the ports, paths in %s" $verdict $top $mode \
         "$check $corner" $slack $port_slack $report_dir/$check.rpt]
 }
-puts "flat_timing: $unannotated drivers without parasitics, $unloaded drive nothing, $partial with a part missing"
-if {$unannotated > $unloaded || $partial > 0} {
+puts "flat_timing: $unannotated drivers without parasitics, [llength $loaded] of them with loads,\
+    [dict size $unloaded] drive nothing, $partial with a part missing"
+if {[llength $loaded] || $partial > 0} {
     incr failed
-    puts "FAIL $top $mode $corner: drivers of loads without parasitics, see $report_dir/annotation.rpt"
+    puts "FAIL $top $mode $corner: drivers of loads without parasitics ([join [lrange $loaded 0 4] {, }]),\
+        see $report_dir/annotation.rpt"
 }
 
 if {$failed} {
