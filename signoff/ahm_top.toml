@@ -147,3 +147,23 @@ reason = "the transfer and snapshot registers stay still while their request is 
 scheme = "static"
 from = ["u_slice*.stat_clip_count"]
 reason = "the base revision ties each slice's clip count to zero, so its view has no timing arc; only the ECO drives it, from a register of the slice"
+
+# own checks beside sign-off, each planted with a fault that it must catch
+[[fault]]
+name = "reset_result_valid"
+patch = "tests/faults/reset_result_valid.patch"
+command = "make check-reset CHECK_THREADS=2"
+says = "unknown res_tvalid"
+
+[[fault]]
+name = "latency_transport_stage"
+patch = "tests/faults/latency_transport_stage.patch"
+command = "make check-latency CHECK_THREADS=2"
+says = "longest 13 cycles (limit 12)"
+
+[[fault]]
+name = "scan_link_skipped"
+build = "sh tests/faults/scan_link_skipped.sh"
+command = "make check-scan-ahm_slice CHECK_THREADS=2"
+says = "behaves as 611 flops"
+needs = ["build/ahm_slice/final.v", "build/ahm_slice/scan_chains.txt", "build/ahm_stats/scan_chains.txt"]

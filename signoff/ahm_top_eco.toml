@@ -153,3 +153,11 @@ reason = "the transfer and snapshot registers stay still while their request is 
 [frozen]
 start = "build/ahm_top/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+
+# own check that the layout is the base top's, planted with one moved cell
+[[fault]]
+name = "eco_top_cell_moved"
+build = "sh tests/faults/eco_top_cell_moved.sh"
+command = "make check-top-eco-unchanged"
+says = "FAIL ahm_top_eco final.def differs"
+needs = ["build/ahm_top/final.def", "build/ahm_top/final.v", "build/ahm_top_eco/final.def", "build/ahm_top_eco/final.v"]
