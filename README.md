@@ -51,7 +51,7 @@ revision changes the RTL only through `eco/clip.patch`.
 |---|---|---|---|
 | core clock | 0.943 ns at SS, hold at FF, 5% OCV | slice setup +20.8 ps, hold +8.4 ps; stats setup +30.4 ps, hold +10.1 ps | whole sign-off, make signoff 1 |
 | core clock, top | as above | setup +4.0 ps, hold +18.3 ps, on the partitions' views | whole top sign-off, make signoff 1 |
-| flat timing | as above, all levels' netlists and parasitics | functional setup at SS +20.8 ps and hold at FF +9.9 ps inside the levels, shift hold at FF +11.9 ps; port paths, reported apart, -10.7 ps at SS (`runs/ahm_top_signoff_2.rst`) | `make check-flat-timing`, make signoff 1 |
+| flat timing | as above, all levels' netlists and parasitics | setup at SS +20.8 ps and hold at FF +9.9 ps inside the levels in both modes; port paths against the top's own budgets, setup at SS +4.0 ps, hold at FF +28.9 ps (`runs/own_checks_1.rst`) | `make check-flat-timing` at commit d80497f on the databases of make signoff 1 |
 | throughput | 8 samples a cycle | 8.0 (bench `FIGURE samples_per_cycle`) | bench in sign-off |
 | statistics pass | at most 40,000 cycles | 8,555 cycles | bench in sign-off |
 | latency, lane to bank write | at most 12 cycles | 11 to 12 cycles | `make checks`, make signoff 1 |
@@ -91,7 +91,9 @@ Closed:
 - The project's own checks: scan shift through every chain of the routed
   netlists of all levels and of both revised levels, four-state reset of
   both revisions, latency, SRAM power, flat timing of both tops, and the
-  floorplan and scan targets.
+  floorplan and scan targets. Each was seen to fail once on a bad input,
+  and flat timing now judges the top's port paths against the budgets of
+  the top's own sign-off (`runs/own_checks_1.rst`).
 
 Open (each with its figure in `signoff/pending` where the command judges it):
 
@@ -101,9 +103,6 @@ Open (each with its figure in `signoff/pending` where the command judges it):
   script fault (fixed in commit 75043b1), so make did not start the revised
   top's sign-off, which then ran by hand in the same checkout. No single
   `make signoff` run has yet carried all five levels through.
-- Flat timing reports the top's port paths apart and does not judge them;
-  they read -10.7 ps at SS, where the top's own sign-off, which times the
-  ports as specified, passes.
 - The slice's hold is +8.4 ps in sign-off, under the 10 ps that the flow
   keeps in hand for flat timing; flat hold inside the levels is +9.9 ps.
 - Surviving mutants. The reset run now reads the ready bits while the core
