@@ -1,0 +1,76 @@
+Quemado-AHM release 1.0
+=======================
+
+Release 1.0 hands the antenna health monitor to radio unit integration in
+two revisions, the base and the clipping revision. Both are built from one
+checkout by ``make -j3 -k signoff``, which lays out every level, signs it
+off, runs the project's own checks and writes the hand-off views. The
+figures below come from make signoff 2 (``runs/make_signoff_2.rst``) and the
+runs named beside them. The README gives the release's commit.
+
+Contents
+--------
+
+======================= ===================================================
+item                    where
+======================= ===================================================
+hand-off views          ``make handoff``: ``build/handoff/base`` and
+                        ``build/handoff/clip``, each with ``manifest.json``
+integration notes       ``doc/integration.rst``
+specification           ``doc/specification.rst``, ``doc/interface.rst``
+clipping ECO            ``doc/eco.rst``, ``eco/clip.patch``
+sign-off configuration  ``signoff/``, with the locked limits
+run records             ``runs/``
+======================= ===================================================
+
+Each revision has twelve views for each of ``ahm_top``, ``ahm_slice`` (the
+revised slice ``ahm_slice_eco`` in the clipping revision) and ``ahm_stats``:
+the GDS, the LEF, Liberty at SS, TT and FF, the gate netlist with scan, SPEF
+at the slow and fast corners, and SDC for ``func`` and ``shift`` at both
+corners. The manifest lists each file with its sha256, the commit and the
+sign-off verdict of its level.
+
+Sign-off
+--------
+
+STATUS_TABLE
+
+``signoff run --release`` ran at ``ahm_slice``, ``ahm_stats`` and
+``ahm_slice_eco`` on commit 130e624, with the layouts of make signoff 2, and
+gave SIGNOFF PASS at each. Its bars leave nothing open there. An extra
+testbench does not count at a release, so the slice's and the statistics
+partition's mutant scores at a release are those of the main testbench
+alone. The release run was not made at either top, whose whole sign-off
+takes about 1.5 hours each. At the revised top it cannot pass, because
+nothing may be open at a release and ``frozen`` is.
+
+Known limits
+------------
+
+- Every timing and power figure through an SRAM rests on the kit's
+  typical-only Liberty of ``fakeram_256x128`` and ``fakeram7_64x21``, with
+  a 10% derate at the slow and fast corners, and is an estimate.
+- The TT Liberty views are linked and their pins checked, but no timing
+  reads them.
+- The slow and fast SPEF hold the same extraction, because the kit has one
+  set of RC rules.
+- The top's thinnest setup margin is +4.0 ps, at the lane capture clock
+  gate's enable from ``lane_tvalid`` (``runs/ahm_top_timing_1.rst``).
+- The slice's hold at FF is +8.4 ps in sign-off and flat hold inside the
+  levels is +9.9 ps, under the 10 ps that the flow keeps in hand for flat
+  timing. Both pass.
+- Mutants that no test catches are listed in the README with the reason
+  found by running each.
+- The locked cell limits are twice the requirements' estimates, and
+  synthesis may reach 1.5 times that, so they would pass a level up to three
+  times its estimate. Every level lies under its estimate.
+
+Open items
+----------
+
+- The revised top's ``frozen`` check is a ``tool:`` row of
+  ``signoff/pending``. The sign-off command refuses a start layout equal to
+  the final one, and the revised top's own layout is the base top's file for
+  file. ``make check-top-eco-unchanged`` compares the files in its place and
+  passes. This alone keeps the revised top from SIGNOFF PASS.
+- The release bars were not run at the two tops.
