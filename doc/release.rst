@@ -33,11 +33,26 @@ sign-off verdict of its level.
 Sign-off
 --------
 
-STATUS_TABLE
+================== ============== ====== ========== ========= ========
+level              verdict        checks setup, SS  hold, FF  IR drop
+================== ============== ====== ========== ========= ========
+``ahm_slice``      SIGNOFF PASS   29     +20.8 ps   +8.4 ps   0.59%
+``ahm_stats``      SIGNOFF PASS   29     +30.4 ps   +10.1 ps  1.06%
+``ahm_top``        SIGNOFF PASS   30     +4.0 ps    +18.3 ps  0.631%
+``ahm_slice_eco``  SIGNOFF PASS   30     +20.8 ps   +8.6 ps   0.59%
+``ahm_top_eco``    SIGNOFF OPEN   30     +4.0 ps    +18.3 ps  0.631%
+================== ============== ====== ========== ========= ========
+
+All five come from make signoff 2, one ``make -j3 -k signoff`` run from a
+clean checkout in which every sign-off was whole, ``drc`` included, and in
+which ``make checks`` and ``make checks-eco`` passed. The revised top is
+open for ``frozen`` alone. The hand-off views of both revisions were built
+from that run's databases and read back (``runs/handoff_2.rst``).
 
 ``signoff run --release`` ran at ``ahm_slice``, ``ahm_stats`` and
-``ahm_slice_eco`` on commit 130e624, with the layouts of make signoff 2, and
-gave SIGNOFF PASS at each. Its bars leave nothing open there. An extra
+``ahm_slice_eco`` on commit 130e624, on databases whose layouts equal those
+of make signoff 2 byte for byte, and gave SIGNOFF PASS at each (29, 29 and
+30 checks). Its bars leave nothing open there. An extra
 testbench does not count at a release, so the slice's and the statistics
 partition's mutant scores at a release are those of the main testbench
 alone. The release run was not made at either top, whose whole sign-off

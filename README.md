@@ -20,114 +20,145 @@ updates no accumulator and is counted per slice.
 
 ## Where it stands
 
-Figures below come from `make -j3 -k signoff` run in a clean checkout of
-commit e437904 (`runs/make_signoff_1.rst`), unless a row names another run.
-Its layouts equal, byte for byte, those built before from the flow of
-commit 1cff44d, which the commits since have not changed. The RTL is frozen
-at commit 957c32a: from there on an RTL change needs a reason from a
-report, a review or a failing test, and says so in its commit. The clipping
-revision changes the RTL only through `eco/clip.patch`.
+Figures below come from make signoff 2: `make -j3 -k signoff` in a clean
+checkout of commit 3fab8a7 on an empty build folder, one run that carried
+all five levels and the project's own checks through
+(`runs/make_signoff_2.rst`), unless a row names another run. Its layouts
+equal, byte for byte, those of make signoff 1 and of every build since the
+flow of commit 1cff44d. The RTL is frozen at commit 957c32a: from there on
+an RTL change needs a reason from a report, a review or a failing test, and
+says so in its commit. The clipping revision changes the RTL only through
+`eco/clip.patch`.
 
-- `ahm_slice`: **SIGNOFF PASS**, the whole sign-off command (28 checks).
-- `ahm_stats`: **SIGNOFF PASS**, the whole sign-off command (28 checks).
-- `ahm_top`: **SIGNOFF PASS**, the whole sign-off command in one run (30
-  checks, `drc`, `ir` and `levels` among them).
-- `ahm_slice_eco` (clipping revision of the slice): **SIGNOFF PASS**, the
-  whole sign-off command (29 checks, `frozen` and `equiv` among them), with
-  53 cells added and none moved (`runs/ahm_slice_eco_1.rst`).
-- `ahm_top_eco` (clipping revision of the top): **not signed off**. Its own
-  layout is the base top's byte for byte, over the revised slices. Every
-  check but `frozen` passes, in two runs on that layout: `drc` alone (346
-  windows) and the 29 others together.
-  `frozen` stops because its start layout equals the final one (a `tool:`
-  row in `signoff/pending`; `make check-top-eco-unchanged` compares the
-  files instead and passes).
+- `ahm_slice`: **SIGNOFF PASS**, 29 checks.
+- `ahm_stats`: **SIGNOFF PASS**, 29 checks.
+- `ahm_top`: **SIGNOFF PASS**, 30 checks, `drc` (346 windows), `ir`,
+  `levels` and the outline goals among them.
+- `ahm_slice_eco` (clipping revision of the slice): **SIGNOFF PASS**, 30
+  checks, `frozen` and `equiv` among them, with 53 cells added and none
+  moved (`runs/ahm_slice_eco_1.rst`).
+- `ahm_top_eco` (clipping revision of the top): **not signed off**.
+  In make signoff 2 its whole sign-off, `drc` included (346 windows), passed
+  30 checks and left `frozen` open (SIGNOFF OPEN).
+  `frozen` stops because its start layout equals the final one: the revised
+  top's own layout is the base top's byte for byte, over the revised
+  slices. It is a `tool:` row in `signoff/pending`, and
+  `make check-top-eco-unchanged` compares the files in its place and
+  passes. This alone keeps the revised top from SIGNOFF PASS.
 - The project's own checks pass on that build: `make checks` and
-  `make checks-eco`.
+  `make checks-eco`. Both ran again at commit ef123ec on the same
+  databases, with flat timing judging the port paths and
+  `make check-pass-count` added, and pass.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `release-1.0`, which brought this
+section. It holds both revisions, base and clipping, with their hand-off views (`make handoff`: GDS, LEF, Liberty at
+SS, TT and FF, netlist, SPEF and SDC of `ahm_top`, `ahm_slice` and
+`ahm_stats`, each read back, and a manifest), the integration notes
+(`doc/integration.rst`) and the release notes (`doc/release.rst`). The
+three base levels and the revised slice are signed off; the revised top is
+not, for its `frozen` row alone. `signoff run --release` passes at
+`ahm_slice`, `ahm_stats` and `ahm_slice_eco` (`runs/release_1.rst`) and was
+not run at the tops.
+Figures are from make signoff 2; the views of `runs/handoff_2.rst` were
+built from its databases.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 0.943 ns at SS, hold at FF, 5% OCV | slice setup +20.8 ps, hold +8.4 ps; stats setup +30.4 ps, hold +10.1 ps | whole sign-off, make signoff 1 |
-| core clock, top | as above | setup +4.0 ps, hold +18.3 ps, on the partitions' views | whole top sign-off, make signoff 1 |
-| flat timing | as above, all levels' netlists and parasitics | setup at SS +20.8 ps and hold at FF +9.9 ps inside the levels in both modes; port paths against the top's own budgets, setup at SS +4.0 ps, hold at FF +28.9 ps (`runs/own_checks_1.rst`) | `make check-flat-timing` at commit d80497f on the databases of make signoff 1 |
-| throughput | 8 samples a cycle | 8.0 (bench `FIGURE samples_per_cycle`) | bench in sign-off |
-| statistics pass | at most 40,000 cycles | 8,555 cycles | bench in sign-off |
-| latency, lane to bank write | at most 12 cycles | 11 to 12 cycles | `make checks`, make signoff 1 |
-| SLVT share | at most 28% | slice 12.4%, stats 4.6%, top 6.1% of cells | `make check-floorplan CHECK_STAGE=final`, make signoff 1 |
-| utilization | 56% per partition | slice 58.33%, stats 59.83% (after tree and repair) | `make check-floorplan CHECK_STAGE=final`, make signoff 1 |
-| channels | at most 10 um | 4 x 9.99 um | `make check-floorplan LEVEL=ahm_top CHECK_STAGE=final`, make signoff 1 |
-| outlines | rectangles, as set at RTL freeze | slice 199.962 x 133.920 um, stats 79.434 x 79.110 um, top 953.478 x 171.450 um | `doc/specification.rst`, Outlines as built |
+| core clock | 0.943 ns at SS, hold at FF, 5% OCV | slice setup +20.8 ps, hold +8.4 ps; stats setup +30.4 ps, hold +10.1 ps | whole sign-off, make signoff 2 |
+| core clock, top | as above | setup +4.0 ps, hold +18.3 ps, on the partitions' views; the flow's final report gives the same (`runs/ahm_top_timing_1.rst`) | whole top sign-off, make signoff 2 |
+| flat timing | as above, all levels' netlists and parasitics | setup at SS +20.8 ps inside the levels and +4.0 ps on the port paths, against the top's own budgets; hold at FF +9.9 ps inside (revised top +10.3 ps) and +28.9 ps at the ports, in both modes | `make check-flat-timing` at commit ef123ec on the databases of make signoff 2 |
+| throughput | 8 samples a cycle | 8.0 (bench `FIGURE samples_per_cycle`) | bench in sign-off, make signoff 2 |
+| statistics pass | at most 40,000 cycles | 8,555 cycles at the bench's load; 6,554 with the input idle, as the specification's schedule gives | bench in sign-off; `ahm_top_extra_tb` |
+| latency, lane to bank write | at most 12 cycles | 11 to 12 cycles | `make checks`, make signoff 2 |
+| SLVT share | at most 28% | slice 12.4%, stats 4.6%, top 6.1% of cells | `make check-floorplan CHECK_STAGE=final`, make signoff 2 |
+| utilization | 56% per partition | slice 58.33%, stats 59.83% (after tree and repair) | `make check-floorplan CHECK_STAGE=final`, make signoff 2 |
+| channels | at most 10 um | 4 x 9.99 um | `make check-floorplan LEVEL=ahm_top CHECK_STAGE=final`, make signoff 2 |
+| outlines | as set at RTL freeze, locked as die-area goals | slice 199.962 x 133.920 um, stats 79.434 x 79.110 um, top 953.478 x 171.450 um | sign-off `goals`, make signoff 2 |
 | routing layers | partitions M6, top M7 | met | sign-off `routing`, floorplan check |
-| static IR drop | 2% per partition, 1% top | slice 0.59%, stats 1.06%, top 0.63% | sign-off `ir`, make signoff 1 |
-| DRC | no class beyond a stock block's | every level and both revisions pass (tops: 346 windows) | sign-off `drc`, make signoff 1 |
-| SRAM power | 3 mW and 0.4 mW per macro assumed | 3.005 to 3.015 mW per 256x128, 2.40 mW per 64x21 | `make checks`, make signoff 1 |
-| cells (estimates) | slice 24,000, stats 20,000, top 10,000 | synthesis 20,152, 19,022, 7,668 | sign-off `size` |
-| power | (none locked) | slice 33.0 mW, stats 15.6 mW, top 155.6 mW in all | sign-off, make signoff 1 |
-| scan | 8 chains a level, shifted through | all chains of all levels and of both revised levels shift | `make checks`, `make checks-eco`, make signoff 1 |
-| ECO | at most 150 cells added or moved per slice | 53 added (11 of them flops), 0 moved, 14 removed | sign-off `frozen` of `ahm_slice_eco` |
+| static IR drop | 2% per partition, 1% top | slice 0.59%, stats 1.06%, top 0.631% | sign-off `ir`, make signoff 2 |
+| DRC | no class beyond a stock block's | every level and both revisions pass (tops: 346 windows) | sign-off `drc`, make signoff 2 |
+| SRAM power | 3 mW and 0.4 mW per macro assumed | 3.005 to 3.015 mW per 256x128, 2.40 mW per 64x21 | `make checks`, make signoff 2 |
+| cells (estimates) | slice 24,000, stats 20,000, top 10,000 | synthesis 20,152, 19,022, 7,668 | sign-off `size`, make signoff 2 |
+| placed instances | about 126,000 and 35 SRAMs | 164,871 standard cells with taps, tree and repair, without fill and decap, and 35 SRAMs (`doc/specification.rst`, Sizes as built) | final DEFs, make signoff 2 |
+| power | (none locked) | slice 33.0 mW, stats 15.6 mW, top 155.6 mW in all | sign-off, make signoff 2 |
+| scan | 8 chains a level, shifted through | all chains of all levels and of both revised levels shift | `make checks`, `make checks-eco`, make signoff 2 |
+| ECO | at most 150 cells added or moved per slice | 53 added (11 of them flops), 0 moved, 14 removed | sign-off `frozen` of `ahm_slice_eco`, make signoff 2 |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface, integration notes and the design review with
-  every finding (R1 to R9, S1 to S4) tied to a bench run (`doc/`).
-- RTL of every level, the reference model and the self-checking bench (12
-  runs, BENCH PASS in Verilator and in the simulator); coverage and mutant
-  scores pass at every level.
-- Every base level signed off whole in one `make signoff` run from a clean
-  checkout: `ahm_slice`, `ahm_stats` and `ahm_top` each give SIGNOFF PASS,
-  the top's in a single run with `drc` (`runs/make_signoff_1.rst`).
-- The top's static drop, which had read 1.039% at `u_slice1`, is 0.63%
-  with the slices' supply pins twice as wide (`runs/ahm_top_ir_1.rst`).
-- The M4.S.2 markers that the top's first DRC found inside every slice came
-  from an M5 strap over a mirrored SRAM's pin edge; the floorplan now keeps
-  every strap clear of the macros' pins (`runs/ahm_slice_drc_1.rst`).
+- Specification, interface, integration notes, release notes and the design
+  review with every finding (R1 to R9, S1 to S4) tied to a bench run
+  (`doc/`).
+- RTL of every level, the reference model and the self-checking top-level
+  bench (12 runs); coverage and mutant scores pass at every level.
+- One `make -j3 -k signoff` run, make signoff 2, carried all five levels
+  and the own checks through from a clean checkout on an empty build
+  folder, each level's sign-off whole with `drc`. Four levels give SIGNOFF
+  PASS; the revised top is open for `frozen` alone.
+- The flow's final timing report now extracts the final layout with
+  OpenROAD, as sign-off does, and gives sign-off's figures to 0.1 ps; the
+  router's own extraction had read the top's worst path 12 ps better
+  (`runs/ahm_top_timing_1.rst`).
+- Flat timing judges the top's port paths against the budgets of the top's
+  own sign-off, and each own check was seen to fail once on a bad input;
+  four of those faults are `[[fault]]` entries that sign-off plants
+  (`runs/own_checks_1.rst`).
+- Benches of each partition alone and a second top bench, given to
+  sign-off as `[[extra_bench]]`: they catch slice mutants 95, 104 and 111,
+  revised slice 96 and 105, stats 103 and top 104
+  (`runs/ahm_slice_bench_1.rst`, `runs/ahm_stats_bench_1.rst`,
+  `runs/ahm_top_bench_1.rst`). `make check-pass-count` runs 256 passes of
+  the statistics partition and catches stats 16.
+- Hand-off views of both revisions, built and read back by `make handoff`
+  (`runs/handoff_1.rst`, `runs/handoff_2.rst`).
 - The clipping revision: patch, bench run `clip`, layout change on the
   routed slice by script (`flow/lib/functional_eco.tcl`), see `doc/eco.rst`;
   the revised slice gives SIGNOFF PASS.
-- The project's own checks: scan shift through every chain of the routed
-  netlists of all levels and of both revised levels, four-state reset of
-  both revisions, latency, SRAM power, flat timing of both tops, and the
-  floorplan and scan targets. Each was seen to fail once on a bad input,
-  and flat timing now judges the top's port paths against the budgets of
-  the top's own sign-off (`runs/own_checks_1.rst`).
 
 Open (each with its figure in `signoff/pending` where the command judges it):
 
-- The revised top's `frozen`, a `tool:` row (see above). Its other checks
-  passed in two runs, `drc` alone and the rest together, not in one.
-- In `make signoff 1` the floorplan check of `ahm_slice_eco` stopped on a
-  script fault (fixed in commit 75043b1), so make did not start the revised
-  top's sign-off, which then ran by hand in the same checkout. No single
-  `make signoff` run has yet carried all five levels through.
+- The revised top's `frozen`, a `tool:` row (see above), tried again with
+  sign-off 1.6d in make signoff 2.
+- The new benches ran in sign-off's `bench`, `coverage` and `mutants`
+  checks by `--only` runs at the slice, the revised slice and the
+  statistics partition, and by direct runs of each mutant at the top. No
+  whole sign-off has run them yet, nor the four `[[fault]]` entries in a
+  whole run: make signoff 2 started before they were committed. The
+  next whole run will.
 - The slice's hold is +8.4 ps in sign-off, under the 10 ps that the flow
   keeps in hand for flat timing; flat hold inside the levels is +9.9 ps.
-- Surviving mutants. The reset run now reads the ready bits while the core
-  alone is in reset, which catches top mutant 4 (a status snapshot taken
-  during reset): the top's score rose from 27 to 28 of 30 (bench, coverage,
-  mutants and gatesim of top, slice and stats run again on commit 8af76fd,
-  all pass). The others survive, each for a reason found by running it:
-  - top 12 and 102, slice 95, 104 and 111, stats 103: the effect cannot
-    reach a port with the inputs that the top gives the partition (for
-    example, an epoch that only ever changes together with its request,
-    or a clear that runs every cycle instead of every other one before
-    READY). A bench of each partition alone could vary those inputs where
-    the specification allows it; none is written.
+  Both pass.
+- The top's thinnest setup margin is +4.0 ps, at the lane capture clock
+  gate's enable. The top's timing ECO repaired on the router's parasitics,
+  12 ps more optimistic than sign-off's; repairing on OpenROAD's
+  extraction is the next step (`runs/ahm_top_timing_1.rst`).
+- The release bars were not run at either top.
+- Surviving mutants, each with the reason found by running it:
+  - top 12 and 102: a hold path through the register's own output whose
+    flips cancel over the even spacing of an antenna's records, and a
+    beat index that is only corrupted at a pass start that resets it. Only
+    a test of the statistics partition with readback beats spaced unlike
+    the slices' could reach them.
   - top 32: the ring's reset synchronizer releases one edge early, and the
     first status copy still lands before the earliest possible read.
-  - top 104: the median engine waits one cycle more a window (8,874 cycles
-    a pass against 8,555); the specification gives only the bound of
-    40,000 cycles, so no exact figure can be tested.
-  - top 105, stats 6 and 10: extra or wrong SRAM reads or write bits that
-    no output uses.
-  - stats 9: a clock gate's test pin, which the bench never raises (scan is
-    tested by the scan shift check).
-  - stats 16: PASS_COUNT saturating at 254 needs 255 passes, about 1.6
-    million cycles, far beyond the bench's time budget.
-  - revised slice 96 and 105: the same lines as slice 95 and 104.
+  - top 105 and stats 6: an extra SRAM read whose data no output takes.
+  - stats 10: bit 20 of a metric macro is written and never read.
+  - stats 9: a clock gate's test pin; it only matters on an edge where a
+    metric macro is enabled with the gate's enable low, and the next pass
+    rewrites every word those edges write. A run with `scan_en` high also
+    passed under it.
+  - stats 16 survives in sign-off, whose bench budget cannot hold 255
+    passes, and is caught by `make check-pass-count`.
+- Note on the limits: the locked cell limits are twice the requirements'
+  estimates, and synthesis may hold 1.5 times that, so a level up to three
+  times its estimate would pass. Nothing fails under them, so it is not a
+  pending row.
 
 ## Tools
 
@@ -145,7 +176,17 @@ make ci           # the test command: what CI (.ci/run) calls
 make -j3 -k signoff  # every level and both revisions from a clean checkout to GDS, sign-off and the own checks
 make eco LEVEL=ahm_top_eco ABSTRACT_FROM=final   # the clipping revision, from the base's routed databases
 make checks-eco   # scan shift, reset and flat timing of the clipping revision
+make handoff      # hand-off views of both revisions, read back, with manifests
+make timing-reports  # every level's final timing as sign-off takes it
 ```
+
+`make -j3 -k signoff` took 3 h 59 min in make signoff 2 on a 15-core
+machine with 47 GB of memory: the layouts of all five levels are built in
+the first 16 minutes, and the rest is sign-off, the two tops' one after the
+other (94 and 77 minutes). The hand-off and the flow's timing reports add
+about 45 minutes after that. It needs the `signoff` command, OpenROAD,
+KLayout, Verilator, the tools of `tools/README.rst`, the ASAP7 kit where it
+is installed, and about 20 GB under `build/`.
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at
 every level, the patched bench of the clipping revision, the slice's flow
@@ -163,13 +204,14 @@ the partitions' views are written again from their placed layouts.
 |---|---|
 | `rtl/` | Verilog, one module a file, with wrappers for SRAMs, clock gates and synchronizers |
 | `model/` | reference model |
-| `tb/` | top-level testbench, runs selected with `+test=NAME`, and the scan, reset and latency benches |
+| `tb/` | top-level testbench, runs selected with `+test=NAME`, the benches of each partition alone and a second top bench, and the scan, reset, latency and pass count benches |
 | `eco/` | the clipping revision as a patch to `rtl/`, `tb/` and `model/`, and its make include |
 | `constraints/` | SDC per level and mode |
 | `flow/` | floorplan, power grid, placement, clock tree, routing and ECO scripts per level |
 | `designs/`, `signoff/` | sign-off configuration, limits and pending list per level and revision |
-| `scripts/` | the project's own checks and the ECO's cone listing |
+| `scripts/` | the project's own checks, the hand-off and the ECO's cone listing |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools |
-| `doc/` | specification, interface, design review, ECO and integration notes |
+| `doc/` | specification, interface, design review, ECO, integration and release notes |
 | `runs/` | table and records of the runs that decided something, layout pictures |
+| `tests/faults/` | faults that sign-off plants to see the own checks fail |
 | `.ci/` | the CI script |
