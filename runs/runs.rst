@@ -5,8 +5,10 @@ One row for each run that decided something. The rows from ``ahm_slice
 signoff`` to ``ahm_top signoff 1`` are the layouts rebuilt from clean at
 commit a55a5a0; those below them come from later flows, named in their
 records. The rows ``ahm_top signoff 3`` and ``top_eco 2`` come from ``make signoff`` in
-a clean checkout of commit e437904, and the rows from ``ahm_slice sign 4``
-to ``top_eco 3`` from make signoff 2, in a clean checkout of commit 3fab8a7. Times are in ps: setup at the
+a clean checkout of commit e437904, the rows from ``ahm_slice sign 4``
+to ``top_eco 3`` from make signoff 2, in a clean checkout of commit 3fab8a7,
+and the rows from ``ahm_slice sign 5`` to ``handoff 3`` from make signoff 3,
+in a clean checkout of the release commit 3679051. Times are in ps: setup at the
 slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, both with 5% OCV
 and the 28 ps and 8 ps uncertainties. Before the clock tree the clocks are
 ideal. Area is the core area. Figures that rest on the SRAMs' typical view
@@ -47,4 +49,11 @@ ahm_top signoff 4 whole sign-off  +4.0   0      +18.3  (not read)        0      
 top_eco 3         whole, OPEN     +4.0   0      +18.3  (not read)        0       161,049    ``make_signoff_2.rst``
 handoff 2         hand-off views  +4.0   0      +18.3  (not read)        (none)  161,049    ``handoff_2.rst``
 release 1         release bars    +20.8  0      +8.4   (not read)        0       26,062     ``release_1.rst``
+ahm_stats sign 5  whole sign-off  +30.4  0      +10.1  (not read)        0       5,946      ``make_signoff_3.rst``
+ahm_slice sign 5  whole sign-off  +20.8  0      +8.4   (not read)        0       26,062     ``make_signoff_3.rst``
+slice_eco 4       whole sign-off  +20.8  0      +8.6   (not read)        0       26,062     ``make_signoff_3.rst``
+ahm_top signoff 5 whole sign-off  +4.0   0      +18.3  (not read)        0       161,049    ``make_signoff_3.rst``
+top_eco 4         whole, OPEN     +4.0   0      +18.3  (not read)        0       161,049    ``make_signoff_3.rst``
+handoff 3         hand-off views  +4.0   0      +18.3  (not read)        (none)  161,049    ``handoff_3.rst``
+release 2         release bars    +4.0   0      +18.3  (not read)        0       161,049    ``release_2.rst``
 ================= =============== ====== ====== ====== ================= ======= ========== =============================
