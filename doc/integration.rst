@@ -112,7 +112,7 @@ level              setup, SS  hold, FF   IR drop    power
 ================== ========== ========== ========== ==========
 
 The margins are sign-off's, in ``func``, with 5% OCV and extracted
-parasitics, from make signoff 2. The top is timed there on the partitions'
+parasitics, from make signoff 3 (equal to make signoff 2's). The top is timed there on the partitions'
 Liberty views. The top's thinnest paths all start at the lane inputs, the
 worst at ``lane_tvalid`` into the lane capture clock gate, so the 380 ps
 budget of the lanes is the one to keep. Power is the sign-off workload's at

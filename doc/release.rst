@@ -5,8 +5,9 @@ Release 1.0 hands the antenna health monitor to radio unit integration in
 two revisions, the base and the clipping revision. Both are built from one
 checkout by ``make -j3 -k signoff``, which lays out every level, signs it
 off, runs the project's own checks and writes the hand-off views. The
-figures below come from make signoff 2 (``runs/make_signoff_2.rst``) and the
-runs named beside them. The README gives the release's commit.
+figures below come from make signoff 3 (``runs/make_signoff_3.rst``), which
+rebuilt the release commit 3679051 (tag ``release-1.0``) from a clean
+checkout, and the runs named beside them.
 
 Contents
 --------
@@ -38,26 +39,29 @@ level              verdict        checks setup, SS  hold, FF  IR drop
 ================== ============== ====== ========== ========= ========
 ``ahm_slice``      SIGNOFF PASS   29     +20.8 ps   +8.4 ps   0.59%
 ``ahm_stats``      SIGNOFF PASS   29     +30.4 ps   +10.1 ps  1.06%
-``ahm_top``        SIGNOFF PASS   30     +4.0 ps    +18.3 ps  0.631%
+``ahm_top``        SIGNOFF PASS   31     +4.0 ps    +18.3 ps  0.631%
 ``ahm_slice_eco``  SIGNOFF PASS   30     +20.8 ps   +8.6 ps   0.59%
-``ahm_top_eco``    SIGNOFF OPEN   30     +4.0 ps    +18.3 ps  0.631%
+``ahm_top_eco``    SIGNOFF OPEN   31     +4.0 ps    +18.3 ps  0.631%
 ================== ============== ====== ========== ========= ========
 
-All five come from make signoff 2, one ``make -j3 -k signoff`` run from a
-clean checkout in which every sign-off was whole, ``drc`` included, and in
-which ``make checks`` and ``make checks-eco`` passed. The revised top is
-open for ``frozen`` alone. The hand-off views of both revisions were built
-from that run's databases and read back (``runs/handoff_2.rst``).
+All five come from make signoff 3, one ``make -j3 -k signoff`` run from a
+clean checkout of the release commit, in which every sign-off was whole,
+``drc``, the extra benches and the planted faults included, in which
+``make checks`` and ``make checks-eco`` passed, and which built and read
+back the hand-off views of both revisions (``runs/handoff_3.rst``). The
+revised top is open for ``frozen`` alone. Its layouts and figures equal
+those of make signoff 2.
 
-``signoff run --release`` ran at ``ahm_slice``, ``ahm_stats`` and
-``ahm_slice_eco`` on commit 130e624, on databases whose layouts equal those
-of make signoff 2 byte for byte, and gave SIGNOFF PASS at each (29, 29 and
-30 checks). Its bars leave nothing open there. An extra
-testbench does not count at a release, so the slice's and the statistics
-partition's mutant scores at a release are those of the main testbench
-alone. The release run was not made at either top, whose whole sign-off
-takes about 1.5 hours each. At the revised top it cannot pass, because
-nothing may be open at a release and ``frozen`` is.
+``signoff run --release`` gave SIGNOFF PASS at ``ahm_slice``, ``ahm_stats``
+and ``ahm_slice_eco`` (29, 29 and 30 checks, ``runs/release_1.rst``) and at
+``ahm_top`` (31 checks, ``runs/release_2.rst``), each on databases whose
+layouts equal those of make signoff 3 byte for byte. Its bars leave nothing
+open there. An extra testbench does not count at a release, so the mutant
+scores at a release are those of the main testbench alone (top: 93.3% of
+all, 85% of control mutants). At ``ahm_top_eco`` the release run gave
+SIGNOFF FAIL on ``frozen`` alone (``runs/release_2.rst``): a release holds
+nothing open, so the pending row does not count there. Its 31 other checks
+passed their bars.
 
 Known limits
 ------------
@@ -88,4 +92,8 @@ Open items
   the final one, and the revised top's own layout is the base top's file for
   file. ``make check-top-eco-unchanged`` compares the files in its place and
   passes. This alone keeps the revised top from SIGNOFF PASS.
-- The release bars were not run at the two tops.
+- For the same reason ``signoff run --release`` fails at the revised top
+  (``runs/release_2.rst``); it passes at the four other levels.
+- The hand-off SPEF files carry the time they were written, so their
+  sha256 differs between builds; the other 30 files of each revision repeat
+  byte for byte (``runs/handoff_3.rst``).
