@@ -86,7 +86,7 @@ endef
 
 LIB_COMMON = $(FLOW_LIB)/common.tcl $(FLOW_LIB)/report.tcl $(FLOW)/setup.tcl
 
-.PHONY: ci synth partition-views floorplan place cts route final eco abstract image \
+.PHONY: ci synth partition-views floorplan place spares cts route final eco abstract image \
 	ci-place check-place check-floorplan equivalence early signoff clean-level timing-report
 
 synth:
@@ -111,8 +111,12 @@ place: floorplan
 	$(call stage,place,$(BUILD)/floorplan.odb $(LIB_COMMON) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan.tcl \
 		$(FLOW_LIB)/pins.tcl $(wildcard $(FLOW)/first_placement.tcl),$(PNR) $(FLOW_LIB)/place.tcl)
 
-cts: place
-	$(call stage,cts,$(BUILD)/place.odb $(LIB_COMMON) $(FLOW_LIB)/cts.tcl $(FLOW)/clock.tcl,$(PNR) $(FLOW_LIB)/cts.tcl)
+# Spare cell groups, fixed in the placed rows before the clock tree
+spares: place
+	$(call stage,spares,$(BUILD)/place.odb $(LIB_COMMON) $(FLOW_LIB)/spares.tcl $(FLOW)/spares.tcl,$(PNR) $(FLOW_LIB)/spares.tcl)
+
+cts: spares
+	$(call stage,cts,$(BUILD)/spares.odb $(LIB_COMMON) $(FLOW_LIB)/cts.tcl $(FLOW)/clock.tcl,$(PNR) $(FLOW_LIB)/cts.tcl)
 
 ifeq ($(ECO_BASE),)
 route: cts
@@ -203,8 +207,8 @@ check-place: place
 CHECK_STAGE ?= place
 check-floorplan: $(CHECK_STAGE)
 	@STAGE=$(CHECK_STAGE) openroad -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl \
-		> $(BUILD)/logs/check_floorplan.log 2>&1 || { grep -E "^(PASS|FAIL|Error)" $(BUILD)/logs/check_floorplan.log; exit 1; }
-	@grep -E "^(PASS|FAIL)" $(BUILD)/logs/check_floorplan.log
+		> $(BUILD)/logs/check_floorplan.log 2>&1 || { grep -E "^(PASS|FAIL|INFO|Error)" $(BUILD)/logs/check_floorplan.log; exit 1; }
+	@grep -E "^(PASS|FAIL|INFO)" $(BUILD)/logs/check_floorplan.log
 
 equivalence: place
 	@tools/equivalence.sh place

@@ -126,6 +126,13 @@ cells left without loads are removed, only the new cells are legalized, and
 only the touched nets are routed again. The revised top is the base top's
 layout over the revised slices' views and GDS (``ahm_top_eco``).
 
+The clipping ECO takes no spare cells (specification, Spare cells). It is
+a change of the base layers in any case, since its cones are new cells, and
+the spare groups stay whole in both revisions for a later metal-only change
+of either one. The groups are fixed in the base layout, so the legalizer of
+the ECO moves none of them, and ``make check-spares-ahm_slice_eco`` holds
+the revised slice to the base slice's groups and stated distance.
+
 ==================== ===========================================================
 figure               value
 ==================== ===========================================================

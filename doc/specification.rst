@@ -740,6 +740,80 @@ without loads (26,359 placed cells), and leaves the top's own cells as they are.
 ``size`` check, placed cells from the final DEFs), whose layouts equal
 those of make signoff 1.
 
+Spare cells
+~~~~~~~~~~~
+
+Every level carries groups of spare cells, so that a fix found after the
+base layers are committed can be made in metal and vias alone. The groups
+are inserted, placed and fixed by the layout stage ``spares``
+(``flow/lib/spares.tcl``), after placement and before the clock tree, and
+the clipping revision takes them from its base unchanged. Each spare cell is
+named ``spare_GROUP_KINDN``, so that no reader counts it as function.
+
+One group holds 13 cells:
+
+============ ========= ==================================================
+cell         how many  why
+============ ========= ==================================================
+``INVx1``    2         the most used cell of every synthesized netlist,
+                       and the start of any polarity fix
+``BUFx2``    1         a buffer or delay for a late timing repair
+``NAND2x1``  2         the two-input gates from which any function of a
+``NOR2x1``   2         few inputs can be built
+``AOI21x1``  1         and-or and or-and gates, the netlists' most used
+``OAI22x1``  1         complex gates after the inverter and full adder
+``XOR2x2``   1         comparisons and parity, used in every lane
+``SDFHx1``   2         the design's own scan register cell, for a late
+                       added state bit
+``TIELOx1``  1         holds every input of the group low
+============ ========= ==================================================
+
+All cells are of the regular threshold flavour (``_R``), which holds three
+quarters of the synthesized cells of the slice and the statistics partition
+(15,033 of 20,152 and 15,052 of 19,022). A late fix is a change of function
+that seldom lies on the slowest path, and the regular flavour keeps the SLVT
+share where it is. The full adder, the slices' most used cell after the
+inverter and the flop, is left out: a late fix rarely needs one, and the
+gates above make one.
+
+The spare flops are on no clock net and on no scan chain: their clock, data,
+scan enable and scan inputs are tied low. On a clock leaf they would add
+load to the tree that was balanced without them, and a later connection of
+their data would still need its own clock wire; tied, they change neither
+the tree nor its skew, and a metal-only fix connects a spare flop's clock to
+the nearest leaf net of its domain, whose skew grows by that one wire. Off
+the chains, the scan shift simulation and the chain lengths stay as they
+were; a spare flop that a fix puts into use is added to the nearest chain
+in the same fix. The gates and tie cells are kept from every repair
+(``dont_touch``); the flops are left free, since the tree builder stops on a
+``dont_touch`` flop, and nothing repairs a flop whose clock is tied.
+
+Places: one group beside each place where a late fix is likeliest, at the
+mean place of the registers named below, and one on each tile of a regular
+grid over the core, at the free row site nearest the tile's centre (no
+further from it than an eighth of the tile's perimeter, or the tile gets no
+group). A group at a tile's centre leaves no cell of its tile further than
+half the tile's perimeter from it; the allowed offset adds a quarter, which
+gives each level's stated distance. ``scripts/check_spares.py`` measures the
+Manhattan distance from every other standard cell to the nearest group's
+centre on the final layout (``make check-spares``, in ``make checks`` and
+``make checks-eco``), and fails above the stated distance, for a group that
+is not whole or fixed, for a spare input that is not on its group's tie net
+and for a share of the cells outside 0.5% to 2%.
+
+============= ======================================== ======= ============== ==========
+level         groups beside                            grid    tile (um)      distance
+============= ======================================== ======= ============== ==========
+``ahm_slice`` each bank's write enable (4), the update  5 x 3   39.56 x 43.92  52.2 um
+              crossbar (1)
+``ahm_stats`` the median engine, the alarm logic        4 x 4   19.32 x 19.24  24.1 um
+``ahm_top``   each ring node (6), the lane port (1)     4 x 2   237.83 x 84.65 201.6 um
+============= ======================================== ======= ============== ==========
+
+One tile of the slice lies on its macros and holds no group, so the slice
+has 19 groups of 13 cells, the statistics partition 18 and the top 15:
+247, 234 and 195 spare cells.
+
 Tracks at the top
 ~~~~~~~~~~~~~~~~~
 

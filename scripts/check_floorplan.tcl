@@ -16,7 +16,7 @@ set targets {
         sides {{rb* west} {res_* east} {alarm* east}}
     }
     ahm_top {
-        utilization 0.0 top_layer M7 supply_layer M7 chains 8
+        utilization none top_layer M7 supply_layer M7 chains 8
         sides {{lane_* west} {ref_* west} {res_* east} {alarm* east} {ring_* north}}
     }
 }
@@ -74,8 +74,13 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-result utilization [expr {$utilization >= [dict get $target utilization]}] \
-    [format "%.2f%% of the core (target %.0f%%)" $utilization [dict get $target utilization]]
+# The top has no utilization target: its figure is printed without a verdict
+if {[dict get $target utilization] eq "none"} {
+    puts [format "INFO utilization: %.2f%% of the core (no target)" $utilization]
+} else {
+    result utilization [expr {$utilization >= [dict get $target utilization]}] \
+        [format "%.2f%% of the core (target %.0f%%)" $utilization [dict get $target utilization]]
+}
 
 # Outline
 # The die is the outline. The core's own polygon follows the rows, which
@@ -284,10 +289,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set functional 0
 set unchained {}
+# Spare flops (flow/lib/spares.tcl) are on no chain by design, and counted apart
+set spare_flops 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
     if {[regexp {^(SDFH|DFFHQN|DFFHQx|DFFASR)} $master]} {
         set name [$inst getName]
+        if {[string match spare_* $name]} {
+            incr spare_flops
+            continue
+        }
         set excluded 0
         foreach pattern $scan_exclude {
             if {[string match $pattern $name]} {
@@ -302,7 +313,7 @@ foreach inst $cells {
     }
 }
 result scan_chains [expr {$scan_chains == [dict get $target chains] && ![llength $chain_faults] && ![llength $unchained]}] \
-    "$scan_chains chains (target [dict get $target chains]) of lengths $lengths, $functional flops, [llength $unchained] outside a chain [lrange $unchained 0 3], faults [lrange $chain_faults 0 3]"
+    "$scan_chains chains (target [dict get $target chains]) of lengths $lengths, $functional flops, $spare_flops spare flops apart, [llength $unchained] outside a chain [lrange $unchained 0 3], faults [lrange $chain_faults 0 3]"
 
 # Routing layers
 set top [$tech findLayer [dict get $target top_layer]]

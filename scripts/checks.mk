@@ -11,13 +11,13 @@ SIGNOFF_OUT ?= build/signoff
 ECO_LEVELS = ahm_slice_eco ahm_top_eco
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ahm_top.json"))["files"]))')
 
-.PHONY: checks checks-eco sim-models check-scan check-reset check-reset-eco check-top-eco-unchanged check-latency check-pass-count check-macro-power check-flat-timing \
-	$(addprefix check-scan-,$(LEVELS) $(ECO_LEVELS))
+.PHONY: checks checks-eco sim-models check-spares check-scan check-reset check-reset-eco check-top-eco-unchanged check-latency check-pass-count check-macro-power check-flat-timing \
+	$(addprefix check-scan-,$(LEVELS) $(ECO_LEVELS)) $(addprefix check-spares-,$(LEVELS) $(ECO_LEVELS))
 
 # Every check runs, and the first failure still fails the whole
 checks:
 	@status=0; \
-	for check in check-scan check-reset check-latency check-pass-count check-macro-power check-flat-timing; do \
+	for check in check-spares check-scan check-reset check-latency check-pass-count check-macro-power check-flat-timing; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "checks: FAILED"; else echo "checks: PASS"; fi; \
@@ -26,7 +26,7 @@ checks:
 # The same checks on the clipping revision
 checks-eco:
 	@status=0; \
-	for check in check-top-eco-unchanged check-scan-ahm_slice_eco check-scan-ahm_top_eco check-reset-eco; do \
+	for check in check-top-eco-unchanged check-spares-ahm_slice_eco check-spares-ahm_top_eco check-scan-ahm_slice_eco check-scan-ahm_top_eco check-reset-eco; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP=ahm_top_eco FLAT_MODULE=ahm_top \
@@ -44,6 +44,19 @@ define bench
 		{ grep -sE '^(FAIL|ERROR|unknown)' $(4) | head -20; echo "$(1): FAILED, log in $(4)"; exit 1; }
 	@grep -E '^PASS' $(4) || { echo "$(1): no result in $(4)"; exit 1; }
 endef
+
+# Spare cell groups of each level's final layout: whole, fixed, unused, their
+# share of the cells and the furthest cell's distance from a group. A
+# revision keeps its base level's groups and stated distance.
+SPARE_SETTINGS_ahm_slice_eco = flow/ahm_slice/spares.tcl
+SPARE_SETTINGS_ahm_top_eco = flow/ahm_top/spares.tcl
+check-spares:
+	@status=0; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory check-spares-$$level || status=1; done; \
+	exit $$status
+
+$(addprefix check-spares-,$(LEVELS) $(ECO_LEVELS)): check-spares-%:
+	@python3 scripts/check_spares.py $* build/$*/final.def --settings $(or $(SPARE_SETTINGS_$*),flow/$*/spares.tcl)
 
 # Scan shift through every chain of each level's final netlist. The top runs
 # with the partitions' final netlists.

@@ -167,3 +167,10 @@ build = "sh tests/faults/scan_link_skipped.sh"
 command = "make check-scan-ahm_slice CHECK_THREADS=2"
 says = "behaves as 611 flops"
 needs = ["build/ahm_slice/final.v", "build/ahm_slice/scan_chains.txt", "build/ahm_stats/scan_chains.txt"]
+
+[[fault]]
+name = "spare_column_moved"
+build = "sh tests/faults/spare_column_moved.sh"
+command = "make check-spares-ahm_slice"
+says = "FAIL ahm_slice: furthest cell"
+needs = ["build/ahm_slice/final.def", "flow/ahm_slice/spares.tcl"]

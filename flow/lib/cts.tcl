@@ -2,7 +2,7 @@
 
 source $::env(FLOW_LIB)/common.tcl
 
-load_stage place
+load_stage spares
 routing_layers
 source $flow_dir/clock.tcl
 
