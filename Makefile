@@ -156,15 +156,18 @@ final: route
 # Timing ECO of a level whose config.mk sets TIMING_ECO: hold and setup mended on
 # extracted wires of the routed database. It writes the final stage's files
 # again, and the GDS from them, so sign-off, the partition views and the top
-# take the ECO'd layout. ECO_PARASITICS=DIR reads a sign-off run's SS.spef and
-# FF.spef of the routed layout in place of the flow's own extraction.
+# take the ECO'd layout. The ECO repairs on OpenROAD's extraction of the
+# routed DEF, which times as sign-off does (flow/lib/eco_parasitics.tcl);
+# ECO_PARASITICS=DIR reads a sign-off run's SS.spef and FF.spef of the routed
+# layout in its place.
 ECO_PARASITICS ?=
 eco_spefs = $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
 eco: final
 ifneq ($(TIMING_ECO),)
 	$(call stage,eco,$(BUILD)/route.odb $(BUILD)/final.stamp $(LIB_COMMON) $(FLOW_LIB)/eco.tcl \
-		$(FLOW)/eco.tcl $(eco_spefs) $(GDS_FILES) scripts/gds_dates.py, \
-		ECO_PARASITICS=$(ECO_PARASITICS) $(PNR) $(FLOW_LIB)/eco.tcl && $(merge_gds))
+		$(FLOW_LIB)/eco_parasitics.tcl $(FLOW)/eco.tcl $(eco_spefs) $(GDS_FILES) scripts/gds_dates.py, \
+		$(if $(ECO_PARASITICS),,openroad -no_splash -exit -threads $(THREADS) $(FLOW_LIB)/eco_parasitics.tcl &&) \
+		ECO_PARASITICS=$(or $(ECO_PARASITICS),$(BUILD)/eco/parasitics) $(PNR) $(FLOW_LIB)/eco.tcl && $(merge_gds))
 endif
 
 # Partition views for the top, from the placed layout or, with ABSTRACT_FROM=final, the final one.
@@ -227,6 +230,9 @@ early: $(EARLY_FROM)
 # the other. Every later make call names the final views too, or the
 # partitions' views would be written again from their placed layouts.
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_ARGS=--record renews runs/signoff.csv with the run's figures, after
+# a change that moves them
+SIGNOFF_ARGS ?=
 # A top's sign-off runs alone once the partitions' are done, so it takes more
 # of the machine; its drc windows are most of its time
 TOP_SIGNOFF_JOBS ?= 10
@@ -255,7 +261,8 @@ signoff-ahm_top_eco: build-ahm_top_eco signoff-ahm_slice_eco signoff-ahm_stats s
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan LEVEL=$* CHECK_STAGE=final ABSTRACT_FROM=final || status=1; \
-	signoff run signoff/$*.toml -j $(if $(filter ahm_top%,$*),$(TOP_SIGNOFF_JOBS),$(SIGNOFF_JOBS)) --out build/signoff/$* || status=1; \
+	signoff run signoff/$*.toml -j $(if $(filter ahm_top%,$*),$(TOP_SIGNOFF_JOBS),$(SIGNOFF_JOBS)) --out build/signoff/$* \
+		$(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 signoff-checks: signoff-ahm_top

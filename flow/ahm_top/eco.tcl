@@ -4,7 +4,9 @@
 # flat timing showed the partitions need, rather than the main flow's 30 ps,
 # which would pad endpoints that already pass.
 set eco_hold_margin 10
-set eco_setup_margin 0
+# Setup is mended up to 15 ps, the margin that the top keeps at its thinnest
+# path, the lane capture clock gate (runs/ahm_top_timing_1.rst).
+set eco_setup_margin 15
 
 # Delay cell put in front of an endpoint that misses hold, at most twice. An
 # endpoint needs this much setup slack, in ps, before it gets one.
