@@ -138,13 +138,24 @@ handoff_files = $(BUILD)/final.gds:$(LEVEL).gds \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SPEF_CORNERS), \
 		$(HANDOFF_LEVEL_WORK)/sdc/$(LEVEL)_$(mode)_$(corner).sdc:$(LEVEL)_$(mode)_$(corner).sdc))
 
+# A SPEF file carries the time it was written in its *DATE line. The hand-off
+# gives it the commit's date instead (UTC), so that every file of a hand-off
+# repeats byte for byte for one commit.
+HANDOFF_DATE := $(shell TZ=UTC0 git log -1 --format=%cd --date=format-local:'%a %b %d %H:%M:%S %Y' 2>/dev/null)
+
 handoff-copy:
 	@test -n "$(REVISION)" || { echo "handoff-copy: REVISION is not set"; exit 1; }
+	@test -n "$(HANDOFF_DATE)" || { echo "handoff-copy: no commit date from git"; exit 1; }
 	@mkdir -p $(HANDOFF_LEVEL_DIR)
 	@status=0; \
 	for pair in $(handoff_files); do \
 		source=$${pair%%:*}; name=$${pair##*:}; \
-		if [ -s $$source ]; then cp $$source $(HANDOFF_LEVEL_DIR)/$$name || status=1; \
+		if [ -s $$source ]; then \
+			case $$name in \
+			*.spef) grep -q '^\*DATE ' $$source || { echo "handoff $(REVISION) $(LEVEL): $$source has no *DATE line"; status=1; }; \
+				sed 's/^\*DATE .*/*DATE "$(HANDOFF_DATE)"/' $$source > $(HANDOFF_LEVEL_DIR)/$$name || status=1;; \
+			*) cp $$source $(HANDOFF_LEVEL_DIR)/$$name || status=1;; \
+			esac; \
 		else echo "handoff $(REVISION) $(LEVEL): $$source is missing or empty"; status=1; fi; \
 	done; \
 	exit $$status
