@@ -83,14 +83,13 @@ except = [
     "_23580_",
     "_23846_",
     "_38179__219",
-    "hold3457",
-    "hold3496",
-    "hold3524",
-    "hold3537",
-    "hold3591",
-    "hold5330",
-    "hold6238",
-    "hold6307",
-    "hold6422",
+    "hold3644",
+    "hold3675",
+    "hold3695",
+    "hold3705",
+    "hold3850",
+    "hold5904",
+    "hold6506",
+    "hold7030",
 ]
 reason = "the change adds the clip count's eleven flops on an existing clock leaf and scan chain, and removes the cells that the new write enables leave without loads: the hold buffers in front of the macros' write enable pins, the inverters that drove those pins from the write_enable registers, and the clip count's tie cell"
