@@ -795,8 +795,8 @@ further from it than an eighth of the tile's perimeter, or the tile gets no
 group). A group at a tile's centre leaves no cell of its tile further than
 half the tile's perimeter from it; the allowed offset adds a quarter, which
 gives each level's stated distance. ``scripts/check_spares.py`` measures the
-Manhattan distance from every other standard cell to the nearest group's
-centre on the final layout (``make check-spares``, in ``make checks`` and
+Manhattan distance from every other standard cell's origin to the nearest
+group's centre (the mean of its cells' origins) on the final layout (``make check-spares``, in ``make checks`` and
 ``make checks-eco``), and fails above the stated distance, for a group that
 is not whole or fixed, for a spare input that is not on its group's tie net
 and for a share of the cells outside 0.5% to 2%.

@@ -88,6 +88,7 @@ def main():
     parser.add_argument("level")
     parser.add_argument("def_file")
     parser.add_argument("--settings", help="the level's spares.tcl (default flow/LEVEL/spares.tcl)")
+    parser.add_argument("--list", metavar="FILE", help="also write the groups' centres to FILE as an RST table")
     args = parser.parse_args()
     limit = stated_distance(args.settings or f"flow/{args.level}/spares.tcl")
     units, components, nets = read_def(args.def_file)
@@ -144,6 +145,16 @@ def main():
         xs = [x for _, _, x, _ in cells]
         ys = [y for _, _, _, y in cells]
         centres.append((group, sum(xs) / len(xs), sum(ys) / len(ys)))
+    if args.list:
+        with open(args.list, "w") as out:
+            out.write(f"Spare groups of ``{args.level}``, written by scripts/check_spares.py from "
+                      f"{args.def_file}: each group's name and the mean place of its 13 cells' origins, in um from "
+                      f"the die's origin.\n\n")
+            rule = "=" * 16 + " " + "=" * 9 + " " + "=" * 9
+            out.write(f"{rule}\ngroup            x (um)    y (um)\n{rule}\n")
+            for group, cx, cy in sorted(centres, key=lambda c: (c[0].startswith("grid"), c[0])):
+                out.write(f"{group:<16} {cx / units:>9.2f} {cy / units:>9.2f}\n")
+            out.write(f"{rule}\n")
     worst = (0.0, "", "")
     for name, x, y in std:
         distance, group = min((abs(x - cx) + abs(y - cy), g) for g, cx, cy in centres)
