@@ -67,8 +67,10 @@ foreach {instance partition} $instances {
 set unloaded {}
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {
     if {[get_property [get_cells -of_objects $pin] is_hierarchical]} continue
+    # An output left open, as on a spare cell, has no net; the netlist reader
+    # may give it a null one
     set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net]} {
+    if {![llength $net] || $net eq "NULL"} {
         dict set unloaded [get_full_name $pin] 1
         continue
     }
@@ -159,15 +161,23 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
 # Every register sees its active clock edge. A clock gate whose arcs a
 # library condition stops passes only the falling edge, and the registers
 # behind it then drop out of timing without a warning.
+# Spare flops (flow/lib/spares.tcl) have their clock tied low by design and
+# are counted apart.
 sta::worst_slack_cmd max
 set stopped {}
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set vertex [lindex [$pin vertices] 0]
     set edge [::clock_arrival::active_edge $vertex]
     if {$edge ne "" && ![dict size [::clock_arrival::at_vertex $vertex $edge]]} {
+        if {[regexp {(^|/)spare_[^/]+_sdf[0-9]+/CLK$} [get_full_name $pin]]} {
+            incr spare_flops
+            continue
+        }
         lappend stopped [get_full_name $pin]
     }
 }
+puts "flat_timing: $spare_flops spare flops with their clock tied, left out of timing"
 if {[llength $stopped]} {
     error "flat_timing: [llength $stopped] register clock pins see no active clock edge in $mode at $corner\
         ([join [lrange $stopped 0 4] {, }])"
