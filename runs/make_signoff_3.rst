@@ -2,7 +2,7 @@ make signoff 3: the release commit rebuilt from a clean checkout
 =================================================================
 
 ``make -j3 -k signoff THREADS=8`` ran in a new clone of the release commit
-3679051 (tag ``release-1.0``) on an empty build folder, from 12:36 to
+3679051 on an empty build folder, from 12:36 to
 17:11 UTC (4 h 35 min). It is the first whole run with everything that
 release 1.0 holds: the benches of each partition alone and the second top
 bench as ``[[extra_bench]]``, the four ``[[fault]]`` entries, flat timing

@@ -2,8 +2,8 @@ Release 2: the release bars at the two tops
 ===========================================
 
 ``signoff run signoff/LEVEL.toml --release -j 5`` ran at ``ahm_top`` and
-``ahm_top_eco`` in a clone of the release commit 3679051 (tag
-``release-1.0``), on final databases whose DEF, netlist and GDS equal
+``ahm_top_eco`` in a clone of the release commit 3679051, on
+final databases whose DEF, netlist and GDS equal
 those of make signoff 3 (``runs/make_signoff_3.rst``) byte for byte. Each
 top read its partitions' power and verdict from their release runs
 (``runs/release_1.rst``), given as ``-D slice_report=...`` and

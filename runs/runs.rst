@@ -7,8 +7,14 @@ commit a55a5a0; those below them come from later flows, named in their
 records. The rows ``ahm_top signoff 3`` and ``top_eco 2`` come from ``make signoff`` in
 a clean checkout of commit e437904, the rows from ``ahm_slice sign 4``
 to ``top_eco 3`` from make signoff 2, in a clean checkout of commit 3fab8a7,
-and the rows from ``ahm_slice sign 5`` to ``handoff 3`` from make signoff 3,
-in a clean checkout of the release commit 3679051. Times are in ps: setup at the
+the rows from ``ahm_slice sign 5`` to ``handoff 3`` from make signoff 3,
+in a clean checkout of the release commit 3679051, and the rows from
+``ahm_stats sign 6`` to ``release 3`` from make signoff 4 and its first
+attempt (commits 9d6a7fc and d94e4e6, the same layouts), with the spare
+cells of release 1.1. From those rows on, the overflow column gives the
+last global route's gcell edges over their adjusted capacity (all with
+free tracks) and the DRC column the router's violations after detailed
+routing and the timing ECO; earlier rows read neither. Times are in ps: setup at the
 slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, both with 5% OCV
 and the 28 ps and 8 ps uncertainties. Before the clock tree the clocks are
 ideal. Area is the core area. Figures that rest on the SRAMs' typical view
@@ -56,4 +62,12 @@ ahm_top signoff 5 whole sign-off  +4.0   0      +18.3  (not read)        0      
 top_eco 4         whole, OPEN     +4.0   0      +18.3  (not read)        0       161,049    ``make_signoff_3.rst``
 handoff 3         hand-off views  +4.0   0      +18.3  (not read)        (none)  161,049    ``handoff_3.rst``
 release 2         release bars    +4.0   0      +18.3  (not read)        0       161,049    ``release_2.rst``
+ahm_stats sign 6  whole sign-off  +40.8  0      +7.7   none reported     0       5,946      ``make_signoff_4.rst``
+ahm_slice sign 6  whole sign-off  +26.7  0      +10.1  30 gcell edges    0       26,062     ``make_signoff_4.rst``
+slice_eco 5       whole sign-off  +26.7  0      +10.1  none reported     0       26,062     ``make_signoff_4.rst``
+ahm_top signoff 6 whole sign-off  +26.4  0      +9.9   2 gcell edges     0       161,049    ``make_signoff_4.rst``
+top_eco 5         whole, OPEN     +26.4  0      +9.9   as ahm_top        0       161,049    ``make_signoff_4.rst``
+ahm_top timing 2  timing report   +26.4  0      +9.9   2 gcell edges     0       161,049    ``ahm_top_timing_2.rst``
+handoff 4         hand-off views  +26.4  0      +9.9   2 gcell edges     0       161,049    ``handoff_4.rst``
+release 3         release bars    +26.4  0      +9.9   2 gcell edges     0       161,049    ``release_3.rst``
 ================= =============== ====== ====== ====== ================= ======= ========== =============================
