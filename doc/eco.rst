@@ -136,9 +136,10 @@ the revised slice to the base slice's groups and stated distance.
 ==================== ===========================================================
 figure               value
 ==================== ===========================================================
-cells added          53 (11 flops, 42 gates), against 150 allowed
+cells added          54 (11 flops, 42 gates, 1 hold delay cell of the timing
+                     ECO), against 150 allowed
 cells moved          0
-cells removed        14 (9 hold buffers, 4 write enable inverters, 1 tie cell)
+cells removed        13 (8 hold buffers, 4 write enable inverters, 1 tie cell)
 clock leaf           ``clknet_leaf_23_clk``, no clock gate above it
 scan chain           6, now 623 flops
 ==================== ===========================================================

@@ -13,8 +13,8 @@ Two revisions ship with the same ports, outline, pins, macros and clock
 tree. The base revision drives ``CLIP_COUNT`` with zero. In the clipping
 revision a sample flagged as ADC-clipped updates no accumulator and each
 slice counts it in ``CLIP_COUNT`` (register 2 of ring nodes 1 to 4). The
-ECO on each slice adds 53 cells and removes 14 that were left without
-loads, and moves none. The top's own layout is the same file in both
+ECO on each slice adds 54 cells (the change's 53 and one hold delay cell)
+and removes 13 that were left without loads, and moves none. The top's own layout is the same file in both
 revisions.
 
 What stands where in sign-off is in the README. In short, ``ahm_slice``,
@@ -106,16 +106,17 @@ buffered outside. The scan ports are timed only in ``shift``.
 ================== ========== ========== ========== ==========
 level              setup, SS  hold, FF   IR drop    power
 ================== ========== ========== ========== ==========
-``ahm_top``        +4.0 ps    +18.3 ps   0.63%      155.6 mW
-``ahm_slice``      +20.8 ps   +8.4 ps    0.59%      33.0 mW
-``ahm_stats``      +30.4 ps   +10.1 ps   1.06%      15.6 mW
+``ahm_top``        +26.4 ps   +9.9 ps    0.63%      155.4 mW
+``ahm_slice``      +26.7 ps   +10.1 ps   0.53%      33.0 mW
+``ahm_stats``      +40.8 ps   +7.7 ps    1.06%      15.6 mW
 ================== ========== ========== ========== ==========
 
 The margins are sign-off's, in ``func``, with 5% OCV and extracted
-parasitics, from make signoff 3 (equal to make signoff 2's). The top is timed there on the partitions'
-Liberty views. The top's thinnest paths all start at the lane inputs, the
-worst at ``lane_tvalid`` into the lane capture clock gate, so the 380 ps
-budget of the lanes is the one to keep. Power is the sign-off workload's at
+parasitics, from make signoff 4 (release 1.1). The top is timed there on
+the partitions' Liberty views. The top's thinnest paths start at the result
+port's ``res_tready`` (+26.4 ps into ``u_result``), so the 425 ps budget of
+that input is the one to keep; the lane inputs follow with 77 ps and more
+(``runs/ahm_top_timing_2.rst``). Power is the sign-off workload's at
 the typical corner: the top's figure holds the four slices and the
 statistics partition, whose SRAMs take about 147 mW of it.
 
@@ -194,6 +195,48 @@ chain  clock        length, base     length, clipping
 
 ``make checks`` shifts a pattern through every chain of the final netlists
 of every level, and ``make checks-eco`` those of the clipping revision.
+
+Spare cells
+-----------
+
+Every level holds groups of spare cells for a later metal-only change:
+19 groups in each slice, 18 in the statistics partition and 15 at the
+top's own level, 13 cells each (247, 234 and 195 cells; specification,
+Spare cells). A group is two ``INVx1``, one ``BUFx2``, two ``NAND2x1``, two
+``NOR2x1``, one ``AOI21x1``, one ``OAI22x1``, one ``XOR2x2`` and two
+``SDFHx1``, all of the regular threshold flavour, laid side by side along
+one row, and one ``TIELOx1`` whose output holds every input of the group
+low, clocks and scan pins of the flops included. The spare flops are on no
+clock net and no scan chain. Every spare cell is ``FIXED`` in the DEF and
+named ``spare_GROUP_KINDN`` (for example ``spare_bank2_nand21``), and the
+group's tie net is ``spare_GROUP_tie_lo``; no output of a spare cell is
+wired.
+
+Groups stand beside the logic that a late fix is likeliest to touch, and
+on a grid of tiles over each level's core, at the free row site nearest
+each tile's centre:
+
+============= ======================================================= ===========
+level         beside                                                  grid
+============= ======================================================= ===========
+``ahm_slice`` each bank's write enable (``bank0`` to ``bank3``) and     5 x 3
+              the update crossbar (``crossbar``)
+``ahm_stats`` the median engine (``median``) and the alarm logic        4 x 4
+              (``alarm``)
+``ahm_top``   each ring node (``ring0`` to ``ring5``) and the lane      4 x 2
+              port (``lane_port``)
+============= ======================================================= ===========
+
+No standard cell lies further from a group than 52.2 um in a slice,
+24.1 um in the statistics partition and 201.6 um at the top (Manhattan,
+from the cell's origin to the group's centre); ``make check-spares``
+measures it on the final layouts and gives each group's place with
+``scripts/check_spares.py LEVEL build/LEVEL/final.def --list FILE``;
+``runs/spare_groups_4.rst`` lists them for release 1.1. A
+change that takes a spare cell connects its inputs and output in metal,
+disconnects them from the tie net, and for a flop joins its clock to the
+nearest leaf net of its clock and, if it is to be tested, its scan pins to
+the nearest chain. The clipping revision uses no spare cell.
 
 Rebuilding the views
 --------------------

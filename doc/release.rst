@@ -1,24 +1,40 @@
-Quemado-AHM release 1.0
-=======================
+Quemado-AHM releases
+====================
 
-Release 1.0 hands the antenna health monitor to radio unit integration in
-two revisions, the base and the clipping revision. Both are built from one
-checkout by ``make -j3 -k signoff``, which lays out every level, signs it
-off, runs the project's own checks and writes the hand-off views. The
-figures below come from make signoff 3 (``runs/make_signoff_3.rst``), which
-rebuilt the release commit 3679051 (tag ``release-1.0``) from a clean
-checkout, and the runs named beside them.
+A release is named by its commit; the repository holds no tags.
+
+======= ========= ============================================================
+release commit    what it adds
+======= ========= ============================================================
+1.0     3679051   both revisions, base and clipping, signed off with their
+                  hand-off views, integration and release notes
+                  (make signoff 3, ``runs/make_signoff_3.rst``)
+1.1     9243ab5   spare cells in every level for metal-only changes, the
+                  timing ECO on sign-off's parasitics with 15 ps of setup
+                  kept at the top, and a hand-off that repeats byte for byte
+                  (make signoff 4, ``runs/make_signoff_4.rst``)
+======= ========= ============================================================
+
+Each release is rebuilt from a clean checkout of its commit by
+``make -j3 -k signoff``, which lays out every level, signs it off, runs the
+project's own checks and writes the hand-off views. Commits after a
+release's commit that change only ``runs/`` and ``doc/`` and the README
+leave its layouts and views as they are.
+
+Release 1.1
+-----------
 
 Contents
---------
+~~~~~~~~
 
 ======================= ===================================================
 item                    where
 ======================= ===================================================
 hand-off views          ``make handoff``: ``build/handoff/base`` and
                         ``build/handoff/clip``, each with ``manifest.json``
-integration notes       ``doc/integration.rst``
-specification           ``doc/specification.rst``, ``doc/interface.rst``
+integration notes       ``doc/integration.rst``, with the spare groups
+specification           ``doc/specification.rst`` (Spare cells, Sizes as
+                        built), ``doc/interface.rst``
 clipping ECO            ``doc/eco.rst``, ``eco/clip.patch``
 sign-off configuration  ``signoff/``, with the locked limits
 run records             ``runs/``
@@ -29,42 +45,58 @@ revised slice ``ahm_slice_eco`` in the clipping revision) and ``ahm_stats``:
 the GDS, the LEF, Liberty at SS, TT and FF, the gate netlist with scan, SPEF
 at the slow and fast corners, and SDC for ``func`` and ``shift`` at both
 corners. The manifest lists each file with its sha256, the commit and the
-sign-off verdict of its level.
+sign-off verdict of its level. Two builds of one commit give the same 36
+files in each revision, byte for byte (``runs/handoff_4.rst``); the SPEF
+files carry the commit's date.
+
+What changed from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Spare cells: 19 groups of 13 cells in each slice, 18 in the statistics
+  partition and 15 at the top (247, 234 and 195 cells; 0.83%, 0.91% and
+  1.21% of each level's standard-cell area), fixed before the clock tree
+  by the flow stage ``spares`` (specification, Spare cells). No standard
+  cell lies further from a group than 52.2, 24.1 and 201.6 um; the
+  furthest measured are 39.8, 21.3 and 142.7 um (``make check-spares``).
+- The timing ECO of every level repairs on OpenROAD's extraction, as
+  sign-off times; the top's keeps 15 ps of setup. The slice's hold rose
+  from +8.4 to +10.1 ps and the top's worst setup from +4.0 to +26.4 ps
+  (``runs/ahm_top_timing_2.rst``).
+- The hand-off SPEF carries the commit's date, so that a hand-off repeats.
+- The RTL is unchanged. The layouts of every level changed, since the
+  spares and the new ECO moved cells; the outlines are release 1.0's
+  (sign-off ``goals``).
 
 Sign-off
---------
+~~~~~~~~
 
-================== ============== ====== ========== ========= ========
-level              verdict        checks setup, SS  hold, FF  IR drop
-================== ============== ====== ========== ========= ========
-``ahm_slice``      SIGNOFF PASS   29     +20.8 ps   +8.4 ps   0.59%
-``ahm_stats``      SIGNOFF PASS   29     +30.4 ps   +10.1 ps  1.06%
-``ahm_top``        SIGNOFF PASS   31     +4.0 ps    +18.3 ps  0.631%
-``ahm_slice_eco``  SIGNOFF PASS   30     +20.8 ps   +8.6 ps   0.59%
-``ahm_top_eco``    SIGNOFF OPEN   31     +4.0 ps    +18.3 ps  0.631%
-================== ============== ====== ========== ========= ========
+See ``runs/make_signoff_4.rst`` for every figure and the comparison with
+release 1.0. The record check is left out of a run that renews
+``runs/signoff.csv`` (``SIGNOFF_ARGS=--record``), so each level shows one
+check less than in release 1.0; the release runs compare the figures with
+that file and pass ``record``.
 
-All five come from make signoff 3, one ``make -j3 -k signoff`` run from a
-clean checkout of the release commit, in which every sign-off was whole,
-``drc``, the extra benches and the planted faults included, in which
-``make checks`` and ``make checks-eco`` passed, and which built and read
-back the hand-off views of both revisions (``runs/handoff_3.rst``). The
-revised top is open for ``frozen`` alone. Its layouts and figures equal
-those of make signoff 2.
+================== ============== ====== ========== ========= ======== =========
+level              verdict        checks setup, SS  hold, FF  IR drop  release
+================== ============== ====== ========== ========= ======== =========
+``ahm_slice``      SIGNOFF PASS   28     +26.7 ps   +10.1 ps  0.531%   PASS (29)
+``ahm_stats``      SIGNOFF PASS   28     +40.8 ps   +7.7 ps   1.056%   PASS (29)
+``ahm_top``        SIGNOFF PASS   30     +26.4 ps   +9.9 ps   0.631%   PASS (31)
+``ahm_slice_eco``  SIGNOFF PASS   29     +26.7 ps   +10.1 ps  0.531%   PASS (30)
+``ahm_top_eco``    SIGNOFF OPEN   30     +26.4 ps   +9.9 ps   0.631%   not run
+================== ============== ====== ========== ========= ======== =========
 
-``signoff run --release`` gave SIGNOFF PASS at ``ahm_slice``, ``ahm_stats``
-and ``ahm_slice_eco`` (29, 29 and 30 checks, ``runs/release_1.rst``) and at
-``ahm_top`` (31 checks, ``runs/release_2.rst``), each on databases whose
-layouts equal those of make signoff 3 byte for byte. Its bars leave nothing
-open there. An extra testbench does not count at a release, so the mutant
-scores at a release are those of the main testbench alone (top: 93.3% of
-all, 85% of control mutants). At ``ahm_top_eco`` the release run gave
-SIGNOFF FAIL on ``frozen`` alone (``runs/release_2.rst``): a release holds
-nothing open, so the pending row does not count there. Its 31 other checks
-passed their bars.
+The sign-offs are make signoff 4's, of commit 9d6a7fc, from a clean
+checkout on an empty build folder; the release runs (``signoff run
+--release``, ``runs/release_3.rst``) ran on databases equal to its byte for
+byte. Release 1.1 is commit 9243ab5, which changes only the flat timing
+check after 9d6a7fc: in make signoff 4 that check stopped on the spare
+flops, and at 9243ab5 it passed on the same databases for both tops
+(setup +26.7 ps inside and +26.4 ps at the ports, hold +10.1 and +9.9 ps).
+Every other own check passed in the run.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - Every timing and power figure through an SRAM rests on the kit's
   typical-only Liberty of ``fakeram_256x128`` and ``fakeram7_64x21``, with
@@ -73,11 +105,11 @@ Known limits
   reads them.
 - The slow and fast SPEF hold the same extraction, because the kit has one
   set of RC rules.
-- The top's thinnest setup margin is +4.0 ps, at the lane capture clock
-  gate's enable from ``lane_tvalid`` (``runs/ahm_top_timing_1.rst``).
-- The slice's hold at FF is +8.4 ps in sign-off and flat hold inside the
-  levels is +9.9 ps, under the 10 ps that the flow keeps in hand for flat
-  timing. Both pass.
+- The statistics partition's hold at FF is +7.7 ps, under the 10 ps that
+  the flow keeps in hand for flat timing; it has no timing ECO. It passes.
+- The lane capture clock gate's margin (+118.9 ps) comes from the branch of
+  the tree that clocks it, which the tree builder chose; no step holds it
+  there (``runs/ahm_top_timing_2.rst``).
 - Mutants that no test catches are listed in the README with the reason
   found by running each.
 - The locked cell limits are twice the requirements' estimates, and
@@ -85,15 +117,27 @@ Known limits
   times its estimate. Every level lies under its estimate.
 
 Open items
-----------
+~~~~~~~~~~
 
 - The revised top's ``frozen`` check is a ``tool:`` row of
-  ``signoff/pending``. The sign-off command refuses a start layout equal to
-  the final one, and the revised top's own layout is the base top's file for
-  file. ``make check-top-eco-unchanged`` compares the files in its place and
-  passes. This alone keeps the revised top from SIGNOFF PASS.
-- For the same reason ``signoff run --release`` fails at the revised top
-  (``runs/release_2.rst``); it passes at the four other levels.
-- The hand-off SPEF files carry the time they were written, so their
-  sha256 differs between builds; the other 30 files of each revision repeat
-  byte for byte (``runs/handoff_3.rst``).
+  ``signoff/pending``: the sign-off command refuses a start layout equal to
+  the final one, and the revised top's own layout is the base top's file
+  for file. ``make check-top-eco-unchanged`` compares the files in its
+  place and passes. This alone keeps the revised top from SIGNOFF PASS, and
+  its release run was not made for release 1.1.
+- No whole run was made of commit 9243ab5 itself (see above), and no second
+  build of its hand-off; two builds of commit d94e4e6 gave the same 36
+  files per revision (``runs/handoff_4.rst``).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 3679051. make signoff 3 rebuilt it from a clean
+checkout (``runs/make_signoff_3.rst``): ``ahm_slice``, ``ahm_stats``,
+``ahm_top`` and ``ahm_slice_eco`` gave SIGNOFF PASS (setup at SS +20.8,
++30.4, +4.0 and +20.8 ps; hold at FF +8.4, +10.1, +18.3 and +8.6 ps), and
+``ahm_top_eco`` SIGNOFF OPEN for ``frozen`` alone. ``signoff run
+--release`` passed at those four levels (``runs/release_1.rst``,
+``runs/release_2.rst``) and failed at ``ahm_top_eco`` on ``frozen`` alone.
+Its hand-off SPEF files carried the time they were written
+(``runs/handoff_3.rst``).

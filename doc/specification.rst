@@ -717,28 +717,33 @@ reach an estimate and none was removed to stay under one.
 partition then lies within 5% of its estimate.
 
 Placement then adds the clock tree, timing and hold repair, scan lockup
-latches and the long-wire buffers of the top, and the taps. A placed
-instance below is a standard cell with all of these, taps included, and
-without fill and decap cells. The top's own cells grow most, because its
-860 um hops between the crossbar, the slices and the statistics partition
-need repeaters.
+latches and the long-wire buffers of the top, and the taps, and the spare
+cell stage adds the spare groups (Spare cells, below). A placed instance
+below is a standard cell with all of these, taps and spares included, and
+without fill and decap cells. The spares are given apart: they hold no
+function until a later fix connects them. The top's own cells grow most,
+because its 860 um hops between the crossbar, the slices and the
+statistics partition need repeaters.
 
-=================== ========= ========= =========== ====== =========
-level               estimate  synthesis placed      taps   placed
-                                        cells              instances
-=================== ========= ========= =========== ====== =========
-``ahm_slice``       24,000    20,152    26,320      3,498  29,818
-``ahm_stats``       20,000    19,022    21,051      1,138  22,189
-``ahm_top``         10,000    7,668     14,701      8,709  23,410
-four slices, stats  126,000   107,298   141,032     23,839 164,871
+=================== ========= ========= =========== ======= ====== =========
+level               estimate  synthesis placed      of them taps   placed
+                                        cells       spares         instances
+=================== ========= ========= =========== ======= ====== =========
+``ahm_slice``       24,000    20,152    27,005      247     3,498  30,503
+``ahm_stats``       20,000    19,022    21,225      234     1,138  22,363
+``ahm_top``         10,000    7,668     14,553      195     8,709  23,262
+four slices, stats  126,000   107,298   143,798     1,417   23,839 167,637
 and top
-=================== ========= ========= =========== ====== =========
+=================== ========= ========= =========== ======= ====== =========
 
-With the 35 SRAM macros the design has 164,906 placed instances. The
-clipping revision adds 53 cells to each slice and removes 14 that are left
-without loads (26,359 placed cells), and leaves the top's own cells as they are. The figures come from make signoff 2 (synthesis from sign-off's
-``size`` check, placed cells from the final DEFs), whose layouts equal
-those of make signoff 1.
+With the 35 SRAM macros the design has 167,672 placed instances, 1,417 of
+them spare cells; without the spares, 166,255. The clipping revision adds
+54 cells to each slice (the change's 53 and one hold delay cell of its
+timing ECO) and removes 13 that are left without loads (27,046 placed
+cells), and leaves the top's own cells as they are. The figures come from
+make signoff 4 (synthesis from sign-off's ``size`` check, placed cells from
+the final DEFs, ``runs/make_signoff_4.rst``); release 1.0 had 164,871
+standard cells with taps and no spares.
 
 Spare cells
 ~~~~~~~~~~~
@@ -801,18 +806,22 @@ group's centre (the mean of its cells' origins) on the final layout (``make chec
 is not whole or fixed, for a spare input that is not on its group's tie net
 and for a share of the cells outside 0.5% to 2%.
 
-============= ======================================== ======= ============== ==========
-level         groups beside                            grid    tile (um)      distance
-============= ======================================== ======= ============== ==========
-``ahm_slice`` each bank's write enable (4), the update  5 x 3   39.56 x 43.92  52.2 um
+============= ========================================== ======= ============== ==========
+level         groups beside                              grid    tile (um)      distance
+============= ========================================== ======= ============== ==========
+``ahm_slice`` each bank's write enable (4), the update   5 x 3   39.56 x 43.92  52.2 um
               crossbar (1)
-``ahm_stats`` the median engine, the alarm logic        4 x 4   19.32 x 19.24  24.1 um
-``ahm_top``   each ring node (6), the lane port (1)     4 x 2   237.83 x 84.65 201.6 um
-============= ======================================== ======= ============== ==========
+``ahm_stats`` the median engine, the alarm logic         4 x 4   19.32 x 19.24  24.1 um
+``ahm_top``   each ring node (6), the lane port (1)      4 x 2   237.83 x 84.65 201.6 um
+============= ========================================== ======= ============== ==========
 
 One tile of the slice lies on its macros and holds no group, so the slice
 has 19 groups of 13 cells, the statistics partition 18 and the top 15:
-247, 234 and 195 spare cells.
+247, 234 and 195 spare cells, 0.91%, 1.10% and 1.34% of the level's
+standard cells and 0.83%, 0.91% and 1.21% of their area. In make signoff 4
+the furthest cells lie 39.8, 21.3 and 142.7 um from a group
+(``runs/make_signoff_4.rst``; the groups' places are in
+``runs/spare_groups_4.rst``).
 
 Tracks at the top
 ~~~~~~~~~~~~~~~~~
