@@ -70,4 +70,5 @@ top_eco 5         whole, OPEN     +26.4  0      +9.9   as ahm_top        0      
 ahm_top timing 2  timing report   +26.4  0      +9.9   2 gcell edges     0       161,049    ``ahm_top_timing_2.rst``
 handoff 4         hand-off views  +26.4  0      +9.9   2 gcell edges     0       161,049    ``handoff_4.rst``
 release 3         release bars    +26.4  0      +9.9   2 gcell edges     0       161,049    ``release_3.rst``
+ahm_top timing 3  timing report   +26.4  0      +12.8  1 gcell edge      0       161,049    ``ahm_top_timing_3.rst``
 ================= =============== ====== ====== ====== ================= ======= ========== =============================
