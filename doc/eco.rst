@@ -161,3 +161,73 @@ The revised slice passes its whole sign-off, ``frozen`` and ``equiv``
 included (``runs/ahm_slice_eco_1.rst``). The revised top and the scan,
 reset and flat timing checks of the revision are recorded in the README's
 table with the runs that made them.
+
+Metal-only revision
+-------------------
+
+Once the base layers are committed, the clipping change can no longer add
+or move a cell. The third implementation, ``ahm_slice_metal`` under
+``ahm_top_metal``, wires the same change from the spare cells that the base
+slice already holds (specification, Spare cells), in metal and vias alone.
+Its function is exactly ``eco/clip.patch``, and the proof compares it with
+the all-layer revision's synthesis of the patched RTL.
+
+Plan of the change
+~~~~~~~~~~~~~~~~~~
+
+The change starts from the base slice's final database. No cell, tap or fill
+cell moves, and none is added, removed or resized. The spare groups hold
+INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI22x1, XOR2x2 and SDFHx1 cells,
+so the change is written as gates of those kinds. Because a spare flop has
+only an inverted output, the sum runs on inverted register outputs.
+
+=========================== ============== ======================================
+function                    spares         groups
+=========================== ============== ======================================
+macro write enable, per net NAND2, INV     the bank's own group (``bank0`` to
+of a bank's ``we_in`` pins                 ``bank3``)
+clip increment register     3 SDFH         nearest the status counters
+clip count register         8 SDFH         nearest the status counters
+sum of the four clip flags  2 XOR2, 4 NOR2, nearest free spare of the kind to
+and its clear               2 NAND2, 2      the cells each gate joins
+                            OAI22, 1 AOI21
+saturating add, clear       6 XOR2, 10     as above
+                            NOR2, 6 NAND2,
+                            4 OAI22, 8
+                            AOI21, 3 INV
+count outputs               8 INV          as above
+reset polarity              1 INV          as above
+=========================== ============== ======================================
+
+Each bank's write enable reaches its two macros' ``we_in`` pins through an
+inverter and hold buffers that the base placed. Each net that drives
+``we_in`` pins becomes the first input of a NAND2 whose second input is the
+bank's ``write_clip`` register output (QN, so the inverted flag), and the
+pins move to an INV behind the NAND2. The hold buffers therefore still
+delay the enable, and the new path from ``write_clip`` is two gates long.
+
+The eleven spare flops take the synthesized registers' names
+(``u_status.clip_increment[0..2]`` and ``u_status.stat_clip_count[0..7]``).
+The clip increment is the sum of the four flags, computed from the four
+``write_clip`` outputs as two half adders and a carry merge. The count adds
+the increment with a ripple carry over eight bits. The carry out of bit 7
+saturates every bit to one. The clear is the slice's synchronous reset,
+taken from the reset net of true polarity nearest the status counters, and
+it forces every D input to zero in the same gate as the saturation where an
+AOI21 serves. The count's eight output port buffers, tied low in the base,
+are moved to INV gates on the count flops' outputs.
+
+Each new flop joins the clock leaf of the nearest flop that the clock
+reaches through buffers alone, and the scan chain of that flop just ahead
+of it (its scan input takes the neighbour's, and the neighbour's scan input
+takes the new flop's output). The scan enable is the neighbour's. The
+chains that gain flops are written to ``scan_chains.txt``, which the scan
+shift bench reads.
+
+Nets cut and joined: the ``we_in`` nets (pins moved), the four ``write_clip``
+output nets (new loads), one reset net (new loads), the clock leaves and
+scan links of the new flops, the eight count port buffers' inputs, the tie
+nets of the groups whose spares are taken (pins removed), and the new nets
+between spares. Only those nets lose their wires and are routed again, by
+the incremental global and detailed router on the slice's signal layers
+(M2 to M6). Cells, and with them every layer up to M1, stay as they are.
