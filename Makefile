@@ -38,6 +38,7 @@ DESIGN_TOP = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[
 BLACKBOXES =
 KIT_MACROS =
 ECO_BASE =
+METAL_ECO_FROM =
 PARTITIONS =
 SDC_FUNC = constraints/$(LEVEL).func.sdc
 -include $(FLOW)/config.mk
@@ -121,13 +122,24 @@ cts: spares
 ifeq ($(ECO_BASE),)
 route: cts
 	$(call stage,route,$(BUILD)/cts.odb $(LIB_COMMON) $(FLOW_LIB)/route.tcl,$(PNR) $(FLOW_LIB)/route.tcl)
+else ifneq ($(METAL_ECO_FROM),)
+# A metal-only revision wires its change from the base level's spare cells,
+# in the base's final database. Its registers take the names that the
+# all-layer revision's synthesis gives them.
+route:
+	@$(MAKE) --no-print-directory eco LEVEL=$(ECO_BASE) THREADS=$(THREADS) ABSTRACT_FROM=$(ABSTRACT_FROM)
+	@$(MAKE) --no-print-directory synth LEVEL=$(METAL_ECO_FROM) THREADS=$(THREADS)
+	$(call stage,route,build/$(ECO_BASE)/final.odb build/$(ECO_BASE)/scan_chains.txt build/$(METAL_ECO_FROM)/synth.v \
+		$(LIB_COMMON) $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/eco_netlist.tcl $(FLOW_LIB)/metal_eco.tcl $(FLOW)/metal_eco.tcl \
+		scripts/spare_assign.py, \
+		ECO_BASE_BUILD=build/$(ECO_BASE) ECO_SYNTH=build/$(METAL_ECO_FROM)/synth.v $(PNR) $(FLOW_LIB)/metal_eco.tcl)
 else
 # A functional ECO level starts from its base level's final database. The
 # cones that the change adds are listed from the two syntheses and built there.
 route: synth partition-views
 	@$(MAKE) --no-print-directory eco LEVEL=$(ECO_BASE) THREADS=$(THREADS) ABSTRACT_FROM=$(ABSTRACT_FROM)
 	$(call stage,route,build/$(ECO_BASE)/final.odb build/$(ECO_BASE)/synth.v build/$(ECO_BASE)/scan_chains.txt \
-		$(BUILD)/synth.v scripts/eco_cones.py $(LIB_COMMON) $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/functional_eco.tcl \
+		$(BUILD)/synth.v scripts/eco_cones.py $(LIB_COMMON) $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/eco_netlist.tcl $(FLOW_LIB)/functional_eco.tcl \
 		$(FLOW)/functional_eco.tcl, \
 		python3 scripts/eco_cones.py build/$(ECO_BASE)/synth.v $(BUILD)/synth.v $(BUILD)/eco_cones.tcl \
 			--liberty $(LIBS_SS) $(MACRO_LIBS_SS) && \
@@ -222,11 +234,11 @@ early_input = $(if $(filter synth,$(EARLY_FROM)),$(BUILD)/synth.v,$(BUILD)/$(EAR
 early: $(EARLY_FROM)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(early_input)
 
-# Every level from its RTL to GDS, both revisions, sign-off and the project's
+# Every level from its RTL to GDS, all three revisions, sign-off and the project's
 # own checks, as one command: make -j3 -k signoff. Each partition is built to
 # its final stage, ECO included, and its views are written from there; its
 # sign-off then runs while the top is laid out. A top's sign-off reads its
-# partitions' reports and runs last, and the two tops' sign-offs run one after
+# partitions' reports and runs last, and the three tops' sign-offs run one after
 # the other. Every later make call names the final views too, or the
 # partitions' views would be written again from their placed layouts.
 SIGNOFF_JOBS ?= 4
@@ -236,16 +248,19 @@ SIGNOFF_ARGS ?=
 # A top's sign-off runs alone once the partitions' are done, so it takes more
 # of the machine; its drc windows are most of its time
 TOP_SIGNOFF_JOBS ?= 10
-PARTITION_LEVELS = ahm_slice ahm_stats ahm_slice_eco
-SIGNOFF_LEVELS = $(LEVELS) ahm_slice_eco ahm_top_eco
+PARTITION_LEVELS = ahm_slice ahm_stats ahm_slice_eco ahm_slice_metal
+SIGNOFF_LEVELS = $(LEVELS) ahm_slice_eco ahm_top_eco ahm_slice_metal ahm_top_metal
 
 .PHONY: $(addprefix views-,$(PARTITION_LEVELS)) $(addprefix signoff-,$(SIGNOFF_LEVELS)) \
-	build-ahm_top build-ahm_top_eco signoff-checks signoff-checks-eco timing-reports
+	build-ahm_top build-ahm_top_eco build-ahm_top_metal signoff-checks signoff-checks-eco signoff-checks-metal \
+	timing-reports
 
 $(addprefix views-,$(PARTITION_LEVELS)): views-%:
 	$(MAKE) --no-print-directory abstract LEVEL=$* ABSTRACT_FROM=final
 
 views-ahm_slice_eco: views-ahm_slice
+# The metal-only revision names its registers from the all-layer revision's synthesis
+views-ahm_slice_metal: views-ahm_slice_eco
 
 build-ahm_top: views-ahm_slice views-ahm_stats
 	$(MAKE) --no-print-directory eco LEVEL=ahm_top ABSTRACT_FROM=final
@@ -253,9 +268,13 @@ build-ahm_top: views-ahm_slice views-ahm_stats
 build-ahm_top_eco: build-ahm_top views-ahm_slice_eco
 	$(MAKE) --no-print-directory eco LEVEL=ahm_top_eco ABSTRACT_FROM=final
 
-signoff-ahm_slice signoff-ahm_stats signoff-ahm_slice_eco: signoff-%: views-%
+build-ahm_top_metal: build-ahm_top_eco views-ahm_slice_metal
+	$(MAKE) --no-print-directory eco LEVEL=ahm_top_metal ABSTRACT_FROM=final
+
+signoff-ahm_slice signoff-ahm_stats signoff-ahm_slice_eco signoff-ahm_slice_metal: signoff-%: views-%
 signoff-ahm_top: build-ahm_top signoff-ahm_slice signoff-ahm_stats
 signoff-ahm_top_eco: build-ahm_top_eco signoff-ahm_slice_eco signoff-ahm_stats signoff-ahm_top
+signoff-ahm_top_metal: build-ahm_top_metal signoff-ahm_slice_metal signoff-ahm_stats signoff-ahm_top_eco
 
 # A level's floorplan targets and its sign-off both run, and either failure fails it
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
@@ -271,15 +290,18 @@ signoff-checks: signoff-ahm_top
 signoff-checks-eco: signoff-ahm_top_eco
 	$(MAKE) --no-print-directory checks-eco
 
+signoff-checks-metal: signoff-ahm_top_metal
+	$(MAKE) --no-print-directory checks-metal
+
 # The flow's final timing of every level, as sign-off takes it, beside the sign-offs
-TIMED_LEVELS = $(PARTITION_LEVELS) ahm_top ahm_top_eco
-timing-reports: $(addprefix views-,$(PARTITION_LEVELS)) build-ahm_top build-ahm_top_eco
+TIMED_LEVELS = $(PARTITION_LEVELS) ahm_top ahm_top_eco ahm_top_metal
+timing-reports: $(addprefix views-,$(PARTITION_LEVELS)) build-ahm_top build-ahm_top_eco build-ahm_top_metal
 	@for level in $(TIMED_LEVELS); do \
 		$(MAKE) --no-print-directory timing-report LEVEL=$$level ABSTRACT_FROM=final THREADS=2 || exit 1; \
 	done
 
 # The hand-off views follow once every sign-off has ended, passed or not
-signoff: signoff-checks signoff-checks-eco timing-reports .WAIT handoff
+signoff: signoff-checks signoff-checks-eco signoff-checks-metal timing-reports .WAIT handoff
 
 clean-level:
 	rm -rf $(BUILD)

@@ -22,7 +22,7 @@ set targets {
 }
 
 # A revised level keeps its base level's targets
-set target [dict get $targets [regsub {_eco$} $level {}]]
+set target [dict get $targets [regsub {_(eco|metal)$} $level {}]]
 set slvt_share_max 28.0
 set channel_min 10.0
 set channel_max 10.0

@@ -7,6 +7,9 @@ group's tie net, no output wired), when the spare cells are between 0.5% and
 further from the centre of its nearest group than the level's stated
 distance (spare_distance in flow/LEVEL/spares.tcl, Manhattan, in um).
 Fill, decap and tap cells and hardened blocks are not standard cells here.
+With --taken, the spares that a metal-only change took (its eco_cells.txt,
+lines 'taken GROUP SPARE CELL FUNCTION') still count in their groups, a
+taken flop under its new name, and must no longer be on a tie net.
 Any line of the DEF's COMPONENTS or NETS sections that it cannot read fails.
 """
 import argparse
@@ -89,14 +92,30 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", help="the level's spares.tcl (default flow/LEVEL/spares.tcl)")
     parser.add_argument("--list", metavar="FILE", help="also write the groups' centres to FILE as an RST table")
+    parser.add_argument("--taken", metavar="FILE", help="spares taken by a metal-only change")
     args = parser.parse_args()
+    taken = {}
+    if args.taken:
+        for number, line in enumerate(open(args.taken), 1):
+            fields = line.split()
+            if len(fields) != 5 or fields[0] != "taken" or not SPARE.match(fields[2]):
+                fail(f"{args.taken} line {number} cannot be read: {line.strip()}")
+            taken[fields[4].replace("\\", "")] = fields[2]
+        if not taken:
+            fail(f"{args.taken} lists no spare taken")
     limit = stated_distance(args.settings or f"flow/{args.level}/spares.tcl")
     units, components, nets = read_def(args.def_file)
 
     groups = {}
     std = []
+    renamed = {}
+    for name, spare in taken.items():
+        if spare not in components and name in components:
+            renamed[name] = spare
+        elif spare not in components:
+            fail(f"taken spare {spare} ({name}) is not in {args.def_file}")
     for name, (master, status, x, y) in components.items():
-        match = SPARE.match(name)
+        match = SPARE.match(renamed.get(name, name))
         if match:
             group, kind, index = match.groups()
             want = MIX[kind][0]
@@ -104,7 +123,7 @@ def main():
                 fail(f"{name} is a {master}, not a {want}")
             if status not in ("FIXED", "FIRM"):
                 fail(f"{name} is {status}, not fixed")
-            groups.setdefault(group, []).append((name, kind, x, y))
+            groups.setdefault(group, []).append((renamed.get(name, name), kind, x, y))
         elif not NOT_STD.match(master):
             std.append((name, x, y))
 
@@ -120,10 +139,16 @@ def main():
 
     # Wiring: only the group's own tie net reaches a spare cell
     tied = {}
+    used = set(taken.values())
     for net, pins in nets.items():
         for inst, pin in pins:
+            inst = renamed.get(inst, inst)
             match = SPARE.match(inst)
             if not match:
+                continue
+            if inst in used:
+                if net == f"spare_{match.group(1)}_tie_lo":
+                    fail(f"taken spare {inst}/{pin} is still on its group's tie net")
                 continue
             group, kind, _ = match.groups()
             if net != f"spare_{group}_tie_lo":
@@ -131,7 +156,7 @@ def main():
             tied.setdefault(inst, []).append(pin)
     for group, cells in groups.items():
         for name, kind, _, _ in cells:
-            if name not in tied:
+            if name not in tied and name not in used:
                 fail(f"{name} is on no net: its inputs are not tied")
 
     spares = sum(len(cells) for cells in groups.values())
@@ -162,7 +187,7 @@ def main():
             worst = (distance, name, group)
     distance = worst[0] / units
     print(f"{args.level}: {len(groups)} groups, {spares} spare cells, {share:.2f}% of "
-          f"{len(std) + spares} standard cells")
+          f"{len(std) + spares} standard cells" + (f", {len(used)} of them taken by the change" if used else ""))
     verdict = "PASS" if distance <= limit else "FAIL"
     print(f"{verdict} {args.level}: furthest cell {worst[1]} lies {distance:.1f} um from group {worst[2]} "
           f"(limit {limit:.1f} um)")

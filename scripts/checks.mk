@@ -8,10 +8,10 @@ SIM_MODELS = $(CHECKS)/models
 # Sign-off's folder of each level, with its exported netlist, parasitics and power
 SIGNOFF_OUT ?= build/signoff
 
-ECO_LEVELS = ahm_slice_eco ahm_top_eco
+ECO_LEVELS = ahm_slice_eco ahm_top_eco ahm_slice_metal ahm_top_metal
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ahm_top.json"))["files"]))')
 
-.PHONY: checks checks-eco sim-models check-spares check-scan check-reset check-reset-eco check-top-eco-unchanged check-latency check-pass-count check-macro-power check-flat-timing \
+.PHONY: checks checks-eco checks-metal check-clock-leaves clock-leaves-tsv sim-models check-spares check-scan check-reset check-reset-eco check-top-eco-unchanged check-latency check-pass-count check-macro-power check-flat-timing check-gds-layers \
 	$(addprefix check-scan-,$(LEVELS) $(ECO_LEVELS)) $(addprefix check-spares-,$(LEVELS) $(ECO_LEVELS))
 
 # Every check runs, and the first failure still fails the whole
@@ -34,6 +34,24 @@ checks-eco:
 	if [ $$status -ne 0 ]; then echo "checks-eco: FAILED"; else echo "checks-eco: PASS"; fi; \
 	exit $$status
 
+# The same on the metal-only revision, with the layer comparison of its GDS
+# against the base's at the slice and at the top
+checks-metal:
+	@status=0; \
+	$(MAKE) --no-print-directory check-top-eco-unchanged ECO_TOP=build/ahm_top_metal || status=1; \
+	for check in check-spares-ahm_slice_metal check-spares-ahm_top_metal check-scan-ahm_slice_metal check-scan-ahm_top_metal; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	for level in slice top; do \
+		$(MAKE) --no-print-directory check-gds-layers GDS_BASE=build/ahm_$$level/final.gds \
+			GDS_NEW=build/ahm_$${level}_metal/final.gds GDS_REPORT=$(CHECKS)/gds_layers_ahm_$$level.rst || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-clock-leaves || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP=ahm_top_metal FLAT_MODULE=ahm_top \
+		FLAT_PARTITIONS="ahm_slice ahm_slice_metal ahm_stats ahm_stats" || status=1; \
+	if [ $$status -ne 0 ]; then echo "checks-metal: FAILED"; else echo "checks-metal: PASS"; fi; \
+	exit $$status
+
 sim-models:
 	@tclsh scripts/sim_cells.tcl $(SIM_MODELS) > /dev/null
 
@@ -47,16 +65,21 @@ endef
 
 # Spare cell groups of each level's final layout: whole, fixed, unused, their
 # share of the cells and the furthest cell's distance from a group. A
-# revision keeps its base level's groups and stated distance.
+# revision keeps its base level's groups and stated distance, and the
+# metal-only slice's taken spares are allowed off their tie nets.
 SPARE_SETTINGS_ahm_slice_eco = flow/ahm_slice/spares.tcl
 SPARE_SETTINGS_ahm_top_eco = flow/ahm_top/spares.tcl
+SPARE_SETTINGS_ahm_slice_metal = flow/ahm_slice/spares.tcl
+SPARE_SETTINGS_ahm_top_metal = flow/ahm_top/spares.tcl
+SPARE_TAKEN_ahm_slice_metal = build/ahm_slice_metal/eco_cells.txt
 check-spares:
 	@status=0; \
 	for level in $(LEVELS); do $(MAKE) --no-print-directory check-spares-$$level || status=1; done; \
 	exit $$status
 
 $(addprefix check-spares-,$(LEVELS) $(ECO_LEVELS)): check-spares-%:
-	@python3 scripts/check_spares.py $* build/$*/final.def --settings $(or $(SPARE_SETTINGS_$*),flow/$*/spares.tcl)
+	@python3 scripts/check_spares.py $* build/$*/final.def --settings $(or $(SPARE_SETTINGS_$*),flow/$*/spares.tcl) \
+		$(if $(SPARE_TAKEN_$*),--taken $(SPARE_TAKEN_$*))
 
 # Scan shift through every chain of each level's final netlist. The top runs
 # with the partitions' final netlists.
@@ -65,6 +88,8 @@ SCAN_NETLISTS_ahm_stats = build/ahm_stats/final.v
 SCAN_NETLISTS_ahm_top = build/ahm_top/final.v build/ahm_slice/final.v build/ahm_stats/final.v
 SCAN_NETLISTS_ahm_slice_eco = build/ahm_slice_eco/final.v
 SCAN_NETLISTS_ahm_top_eco = build/ahm_top_eco/final.v build/ahm_slice_eco/final.v build/ahm_stats/final.v
+SCAN_NETLISTS_ahm_slice_metal = build/ahm_slice_metal/final.v
+SCAN_NETLISTS_ahm_top_metal = build/ahm_top_metal/final.v build/ahm_slice_metal/final.v build/ahm_stats/final.v
 
 check-scan:
 	@status=0; \
@@ -83,8 +108,9 @@ RTL_MODELS = $(SIM_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SIM_MODELS)/fakeram
 check-reset: sim-models
 	$(call bench,reset,$(RTL_MODELS) $(TOP_RTL) tb/ahm_reset_tb.sv,ahm_reset_tb,$(CHECKS)/reset.log)
 
-# The revised top keeps the base top's own layout. Sign-off's frozen check
-# refuses a start layout equal to the final one, so the files are compared here.
+# A revised top keeps the base top's own layout (ECO_TOP names the revision).
+# Sign-off's frozen check refuses a start layout equal to the final one, so
+# the files are compared here.
 ECO_TOP_BASE ?= build/ahm_top
 ECO_TOP ?= build/ahm_top_eco
 check-top-eco-unchanged:
@@ -94,9 +120,9 @@ check-top-eco-unchanged:
 			test -s $$side/$$file || { echo "FAIL $$side/$$file is missing"; exit 1; }; \
 		done; \
 		if cmp -s $(ECO_TOP_BASE)/$$file $(ECO_TOP)/$$file; then \
-			echo "PASS ahm_top_eco $$file equals $(ECO_TOP_BASE)/$$file"; \
+			echo "PASS $(notdir $(ECO_TOP)) $$file equals $(ECO_TOP_BASE)/$$file"; \
 		else \
-			echo "FAIL ahm_top_eco $$file differs from $(ECO_TOP_BASE)/$$file"; status=1; \
+			echo "FAIL $(notdir $(ECO_TOP)) $$file differs from $(ECO_TOP_BASE)/$$file"; status=1; \
 		fi; \
 	done; \
 	exit $$status
@@ -146,3 +172,32 @@ check-flat-timing:
 		grep -E '^(PASS|FAIL)|^Error|flat_timing:' $$log || { echo "flat timing: no result in $$log"; status=1; }; \
 	done; done; \
 	exit $$status
+
+# Layer by layer XOR of two GDS files of one level. A metal-only revision
+# passes when nothing under GDS_BELOW differs.
+GDS_BELOW ?= M2
+GDS_REPORT ?= $(CHECKS)/gds_layers.rst
+check-gds-layers:
+	@test -n "$(GDS_BASE)" -a -n "$(GDS_NEW)" || { echo "FAIL gds layers: give GDS_BASE and GDS_NEW"; exit 1; }
+	@mkdir -p $(dir $(GDS_REPORT))
+	@$(PYTHON_EXE) scripts/gds_layers.py $(GDS_BASE) $(GDS_NEW) --must-equal-below $(GDS_BELOW) \
+		--out $(GDS_REPORT) --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
+
+# Clock leaves that the metal-only slice's new flops load: sinks and
+# capacitance before and after, and the change of the other sinks' clock
+# arrival at the slow corner, on each level's sign-off parasitics
+LEAVES_BASE ?= ahm_slice
+LEAVES_NEW ?= ahm_slice_metal
+clock-leaves-tsv:
+	@mkdir -p $(CHECKS)/leaves
+	@test -s $(SIGNOFF_OUT)/$(LEVEL)/parasitics/SS.spef || { echo "FAIL clock leaves: no sign-off parasitics of $(LEVEL)"; exit 1; }
+	@OUT=$(CHECKS)/leaves/$(LEVEL).tsv SPEF=$(SIGNOFF_OUT)/$(LEVEL)/parasitics/SS.spef \
+		openroad -no_splash -exit -threads $(CHECK_THREADS) scripts/clock_leaves.tcl > $(CHECKS)/leaves/$(LEVEL).log 2>&1 || \
+		{ tail -5 $(CHECKS)/leaves/$(LEVEL).log; echo "FAIL clock leaves of $(LEVEL)"; exit 1; }
+
+check-clock-leaves:
+	@$(MAKE) --no-print-directory clock-leaves-tsv LEVEL=$(LEAVES_BASE)
+	@$(MAKE) --no-print-directory clock-leaves-tsv LEVEL=$(LEAVES_NEW)
+	@python3 scripts/clock_leaves.py $(CHECKS)/leaves/$(LEAVES_BASE).tsv $(CHECKS)/leaves/$(LEAVES_NEW).tsv \
+		> $(CHECKS)/leaves/$(LEAVES_NEW).rst || { cat $(CHECKS)/leaves/$(LEAVES_NEW).rst; exit 1; }
+	@cat $(CHECKS)/leaves/$(LEAVES_NEW).rst

@@ -36,6 +36,10 @@ step "eco-source" make eco-source
 step "signoff-ahm_slice_eco" signoff run signoff/ahm_slice_eco.toml -j $THREADS --only lock,design,bench \
     --out build/ci/signoff/ahm_slice_eco
 
+# The metal-only revision's configuration, on the same patched sources
+step "signoff-ahm_slice_metal" signoff run signoff/ahm_slice_metal.toml -j $THREADS --only lock,design \
+    --out build/ci/signoff/ahm_slice_metal
+
 # Slice through placement, with the placement checks and the proof
 step "place-ahm_slice" make ci-place LEVEL=ahm_slice THREADS=$THREADS
 

@@ -1,13 +1,14 @@
-# Hand-off views of both revisions for radio unit integration
+# Hand-off views of the three revisions for radio unit integration
 
 HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff_work
 HANDOFF_THREADS ?= 2
-HANDOFF_REVISIONS = base clip
+HANDOFF_REVISIONS = base clip metal
 HANDOFF_LEVELS_base = ahm_slice ahm_stats ahm_top
 HANDOFF_LEVELS_clip = ahm_slice_eco ahm_stats ahm_top_eco
+HANDOFF_LEVELS_metal = ahm_slice_metal ahm_stats ahm_top_metal
 # Partitions come first, since a top's views are written from theirs
-HANDOFF_ORDER = ahm_slice ahm_stats ahm_slice_eco ahm_top ahm_top_eco
+HANDOFF_ORDER = ahm_slice ahm_stats ahm_slice_eco ahm_slice_metal ahm_top ahm_top_eco ahm_top_metal
 
 # A top's slack from the hand-off views may differ from its sign-off figures
 # by this much (ns)
@@ -17,6 +18,7 @@ HANDOFF_TOLERANCE ?= 0.002
 # final layout that is handed off.
 HANDOFF_TIMING_REPORT_ahm_top ?= build/signoff/ahm_top/report.json
 HANDOFF_TIMING_REPORT_ahm_top_eco ?= build/signoff/ahm_top_eco/report.json
+HANDOFF_TIMING_REPORT_ahm_top_metal ?= build/signoff/ahm_top_metal/report.json
 
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_SPEF_CORNERS = ss ff
@@ -33,7 +35,8 @@ handoff:
 	done
 	@status=0; \
 	for revision in $(HANDOFF_REVISIONS); do \
-		case $$revision in base) levels="$(HANDOFF_LEVELS_base)";; clip) levels="$(HANDOFF_LEVELS_clip)";; esac; \
+		case $$revision in base) levels="$(HANDOFF_LEVELS_base)";; clip) levels="$(HANDOFF_LEVELS_clip)";; \
+			metal) levels="$(HANDOFF_LEVELS_metal)";; esac; \
 		rm -rf $(HANDOFF)/$$revision $(HANDOFF_WORK)/$$revision; \
 		mkdir -p $(HANDOFF)/$$revision $(HANDOFF_WORK)/$$revision; \
 		result=0; \

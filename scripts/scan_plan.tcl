@@ -7,8 +7,9 @@ set build build
 # passes: chains 0 to 5 one each, partition chains 6 and 7 on top chain 6,
 # and top chain 7 for the ring_clk flops alone.
 set partitions [dict create ahm_slice {} ahm_stats {} ahm_top {ahm_slice 4 ahm_stats 1} \
-    ahm_slice_eco {} ahm_top_eco {ahm_slice_eco 4 ahm_stats 1}]
-set modules [dict create ahm_slice_eco ahm_slice ahm_top_eco ahm_top]
+    ahm_slice_eco {} ahm_top_eco {ahm_slice_eco 4 ahm_stats 1} \
+    ahm_slice_metal {} ahm_top_metal {ahm_slice_metal 4 ahm_stats 1}]
+set modules [dict create ahm_slice_eco ahm_slice ahm_top_eco ahm_top ahm_slice_metal ahm_slice ahm_top_metal ahm_top]
 set module [expr {[dict exists $modules $level] ? [dict get $modules $level] : $level}]
 set joined {0 {0} 1 {1} 2 {2} 3 {3} 4 {4} 5 {5} 6 {6 7} 7 {}}
 set chains 8

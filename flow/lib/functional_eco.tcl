@@ -2,6 +2,7 @@
 
 source $::env(FLOW_LIB)/common.tcl
 source $::env(FLOW_LIB)/scan.tcl
+source $::env(FLOW_LIB)/eco_netlist.tcl
 
 set base_build $::env(ECO_BASE_BUILD)
 file mkdir $build/reports
@@ -35,15 +36,6 @@ if {![llength $eco_gates] && ![llength $eco_flops] && ![llength $eco_sinks]} {
 remove_fillers
 global_route -start_incremental
 
-proc new_net {name} {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
-        $net setSigType SIGNAL
-    }
-    return $net
-}
-
 proc add_cell {master_name name} {
     set master [$::db findMaster $master_name]
     if {$master eq "NULL"} {
@@ -65,15 +57,6 @@ proc database_name {name} {
 
 proc is_buffer {inst} {
     string match BUF* [[$inst getMaster] getName]
-}
-
-proc output_iterm {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
 }
 
 # Net of a reference from the cone list: a new net, a register's or macro's
@@ -155,15 +138,6 @@ foreach gate $eco_gates {
     lassign $gate name master connections
     set inst [add_cell $master "eco_[regsub -all {[^A-Za-z0-9_]} $name _]"]
     connect_pins $inst $connections
-}
-
-proc output_iterm_of_net {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
 }
 
 # Sinks move to their new cones. The old cone stays until the sweep.
@@ -295,106 +269,6 @@ foreach inst $added {
     }
 }
 
-# A clock net that reaches the clock port through buffers alone, with no
-# clock gate on the way
-proc ungated_clock {net} {
-    for {set step 0} {$step < 100} {incr step} {
-        foreach port [$net getBTerms] {
-            if {[$port getName] eq $::eco_clock_port} {
-                return 1
-            }
-        }
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "NULL" || ![regexp {^(BUF|INV|CLKBUF)} [[$driver getMaster] getName]]} {
-            return 0
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return 0
-}
-
-# New flops take the clock leaf, scan enable and chain of the nearest flop
-# on the ungated clock, since the new registers of the change have no gate
-proc nearest_flop {inst} {
-    lassign [inst_center $inst] x y
-    set best NULL
-    set best_distance 0
-    set checked [dict create]
-    foreach flop [scan_flops $::block] {
-        if {$flop in $::new_flops} continue
-        set clock [[$flop findITerm CLK] getNet]
-        set clock_name [$clock getName]
-        if {![dict exists $checked $clock_name]} {
-            dict set checked $clock_name [ungated_clock $clock]
-        }
-        if {![dict get $checked $clock_name]} continue
-        lassign [inst_center $flop] fx fy
-        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$best eq "NULL" || $distance < $best_distance} {
-            set best $flop
-            set best_distance $distance
-        }
-    }
-    return $best
-}
-
-# Chain of a flop: from its scan output through buffers, inverter pairs,
-# delay cells and lockup latches to the next flop's scan input, until a
-# scan_out port. A scan output also feeds logic, and may pass functional
-# buffers, so the nearest scan input wins.
-proc scan_successor {net} {
-    set frontier [list $net]
-    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
-        set next {}
-        foreach net $frontier {
-            foreach port [$net getBTerms] {
-                if {[regexp {^scan_out\[(\d+)\]$} [$port getName] -> chain]} {
-                    return [list port $chain]
-                }
-            }
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-                    return [list flop $inst]
-                }
-            }
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                set pin [[$iterm getMTerm] getName]
-                if {($pin eq "A" && [regexp {^(BUF|HB|INV)} $master]) || ($pin eq "D" && [string match DLL* $master])} {
-                    set output [[output_iterm $inst] getNet]
-                    if {$output ne "NULL"} {
-                        lappend next $output
-                    }
-                }
-            }
-        }
-        set frontier $next
-    }
-    return {}
-}
-
-proc chain_of {flop} {
-    for {set step 0} {$step < 100000} {incr step} {
-        set found [scan_successor [[$flop findITerm QN] getNet]]
-        if {![llength $found]} {
-            error "eco: the chain through [$flop getName] ends there"
-        }
-        lassign $found kind what
-        if {$kind eq "port"} {
-            return $what
-        }
-        set flop $what
-    }
-    error "eco: the chain does not end"
-}
-
 if {[llength $new_flops]} {
     set neighbour [nearest_flop [lindex $new_flops 0]]
     set chain [chain_of $neighbour]
@@ -467,24 +341,7 @@ foreach inst $added {
         }
     }
 }
-set rerouted 0
-foreach name [lsort -unique $touched_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-puts "eco: $rerouted nets routed again"
-global_route -end_incremental
-
-detailed_route -output_drc $build/reports/route.drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $top_routing_layer
-if {[file size $build/reports/route.drc.rpt] > 0} {
-    error "eco: the router left violations, see $build/reports/route.drc.rpt"
-}
+route_touched "eco"
 
 filler_placement [filler_cells]
 check_placement -verbose

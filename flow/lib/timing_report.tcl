@@ -50,4 +50,29 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
 set figures [open $prefix.figures w]
 puts $figures "setup_ps [format %.1f [worst_slack -max]]"
 puts $figures "hold_ps [format %.1f [worst_slack -min]]"
+puts $figures "slew_violations [sta::max_slew_violation_count]"
 close $figures
+
+# Paths through the spare cells that a metal-only change took
+if {[file exists $build/eco_cells.txt]} {
+    set pins {}
+    set channel [open $build/eco_cells.txt]
+    foreach line [split [read $channel] \n] {
+        set fields [split $line " "]
+        if {[lindex $fields 0] ne "taken"} continue
+        set name [lindex $fields 2]
+        foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+            lappend pins $pin
+        }
+    }
+    close $channel
+    if {[llength $pins]} {
+        set report [open $prefix.spares.rpt w]
+        puts $report "Paths through the [llength $pins] outputs of spare cells taken by the change"
+        close $report
+        report_checks -path_delay max -through $pins -group_path_count 3 -format full_clock_expanded \
+            -digits 4 >> $prefix.spares.rpt
+        report_checks -path_delay min -through $pins -group_path_count 3 -format full_clock_expanded \
+            -digits 4 >> $prefix.spares.rpt
+    }
+}
