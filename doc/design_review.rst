@@ -153,6 +153,167 @@ Findings
        has been copied.
      - ``r5_r6_s4_resets``
 
+Metal-only revision
+-------------------
+
+The plan of the metal-only clipping revision (ECO notes, Metal-only
+revision) was read by one reviewer who had only the specification and that
+plan, and who was asked for a failing case for each finding. Findings M1 to
+M19 came from that reading. Where a finding turned on the base netlist, the
+netlist and the patched RTL were read to settle it. The runs named below are
+those of make signoff 5 (``runs/make_signoff_5.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - The sum counts each bank's ``write_clip`` flag with no check that the
+       bank writes in that cycle, so a flag held over a cycle would count a
+       clipped sample twice.
+     - High
+     - None needed. ``write_clip`` loads ``add_valid & add_update &
+       add_clip`` in the cycle before the write and clears otherwise, so it
+       is high exactly in the write slot of a clipped update. The metal-only
+       logic is the patch's function.
+     - ``equiv`` against the patched synthesis; ``clip`` bench run on the
+       final netlist (``gatesim``)
+   * - M2
+     - A stale ``write_clip`` during the bank clear after reset, or during a
+       readback's zero write, would block that write.
+     - High
+     - None needed. ``write_clip`` has the synchronous reset and is set only
+       for updates, so clears and readback writes pass the gate.
+     - ``clip`` and ``r5_r6_s4_resets`` bench runs on the final netlist
+   * - M3
+     - The reset is taken from "the net of true polarity nearest the status
+       counters", which could be another signal or another stage.
+     - Medium
+     - The script follows the ``rst_n`` port through buffers and inverters
+       only, keeps the polarity, and picks among those nets. A wrong net
+       fails the proof.
+     - ``equiv``
+   * - M4
+     - A clip in the first write after reset.
+     - Low
+     - Handled by the specification. ``lane_tready`` rises at least 576
+       cycles after reset, and the first writes are the bank clear (M2).
+     - ``clip`` bench run (reset, then clipped traffic)
+   * - M5
+     - The new path from ``write_clip`` through a NAND2 and an INV to the
+       macros' ``we_in`` bypasses the base's hold buffers and can miss the
+       macro's hold time at the fast corner.
+     - High
+     - The flag reaches the NAND2 through the bank group's BUFx2. A first
+       layout without it read +0.6 ps of hold at a ``we_in`` pin; with it
+       the worst of those pins keeps +25.2 ps at FF.
+     - ``slack`` (hold at FF, both modes)
+   * - M6
+     - The plan assumes that QN of ``write_clip`` is the inverted flag; if
+       synthesis had put an inverter on D, the gate would write only
+       clipped samples.
+     - High
+     - Settled by the proof, which pairs the registers and compares the
+       macro pins' functions.
+     - ``equiv``; ``clip`` bench run on the final netlist
+   * - M7
+     - A new flop clocked late from a long stub could shift out before its
+       predecessor's bit arrives, losing a bit in the chain.
+     - Medium
+     - Each new flop takes the leaf of its chain neighbour, so the link's
+       two flops share a leaf.
+     - ``slack`` (hold in shift mode at FF); scan shift bench
+   * - M8
+     - Several new flops may pick the same neighbour, and their scan links
+       could then share a source.
+     - Medium
+     - Flops with the same neighbour are chained one after another ahead
+       of it, each scan input with one driver.
+     - ``structure`` (drivers); scan shift bench
+   * - M9
+     - Every added flop flips the inversion of its chain. A chain of the top
+       that passes the slice would then read with the wrong polarity or
+       length.
+     - Medium
+     - The slice's chain file gains each chain's new length and parity, and
+       the top's scan plan reads the metal-only slice's file.
+     - ``make check-scan-ahm_slice_metal``, ``check-scan-ahm_top_metal``
+   * - M10
+     - Leaves chosen by distance could gain many sinks and long wires,
+       slowing the base flops on them.
+     - Medium
+     - The leaves gain one to five sinks each. The load and the arrival
+       change of their other sinks are listed.
+     - ``make check-clock-leaves``; ``clocks``, ``slack``
+   * - M11
+     - Saturation near 255 with increments up to 4, and the clear against
+       saturation.
+     - Low
+     - The logic was simulated against the RTL's function for every count,
+       increment, flag and reset value before layout, and the proof covers
+       all register values.
+     - ``equiv``; ``clip`` bench run (slice 2 reads 255)
+   * - M12
+     - About a dozen x1 gates spread over nine groups, 40 to 80 um apart,
+       may not meet 943 ps at SS, and their long wires may break the slew
+       limit.
+     - High
+     - Confirmed: the first layout, with the nearest spare for each gate,
+       missed setup by 1002 ps. The logic uses look-ahead carries for bits
+       4 to 8, copies of the high-fanout nets (clear, saturation, carry
+       into bit 3, clip flags), and ``scripts/spare_assign.py`` picks the
+       spares against an estimate of arrival and slew.
+     - ``slack`` (+18.6 ps at SS), ``electrical``; flat timing of
+       ``ahm_top_metal`` still misses by 7.0 ps on the clear's path
+       (open, ``runs/make_signoff_5.rst``)
+   * - M13
+     - A clipped update that meets a read in flight still counts in
+       ``HAZARD_COUNT``, though no update is lost.
+     - Low
+     - Handled by the specification (ECO notes, Behaviour): the read of a
+       clipped sample is a bank read.
+     - ``clip`` bench run
+   * - M14
+     - The count port becomes a register output where the base drove a
+       constant, a new path into the top.
+     - Medium
+     - The top's layout is unchanged, and the new path is timed at the top.
+     - ``ahm_top_metal`` sign-off; flat timing of ``ahm_top_metal``
+   * - M15
+     - The 150-cell bound is not counted, since no cell is added or moved.
+     - Low
+     - The spares taken are counted against it in the ECO notes.
+     - ``make check-spares-ahm_slice_metal``
+   * - M16
+     - Rerouted nets could break antenna rules or DRC, and diodes would add
+       cells.
+     - Medium
+     - The kit has no antenna rules (sign-off gives N/A). DRC and the
+       traced connectivity are checked on the new GDS.
+     - ``drc``, ``lvs``, ``routing``
+   * - M17
+     - The own spare check fails on a revision whose spares are in use.
+     - Medium
+     - ``scripts/check_spares.py --taken`` counts the taken spares in their
+       groups and requires them off the tie nets.
+     - ``make check-spares-ahm_slice_metal``
+   * - M18
+     - The count lags its writes by two cycles.
+     - Low
+     - The patch's behaviour, unseen at the ring.
+     - ``clip`` bench run
+   * - M19
+     - The proof is against the all-layer revision's synthesis, not the
+       RTL.
+     - Low
+     - Sign-off also compares the final netlist with the patched RTL.
+     - ``rtl``
+
 Checked and found sound
 -----------------------
 

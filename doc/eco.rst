@@ -126,7 +126,7 @@ cells left without loads are removed, only the new cells are legalized, and
 only the touched nets are routed again. The revised top is the base top's
 layout over the revised slices' views and GDS (``ahm_top_eco``).
 
-The clipping ECO takes no spare cells (specification, Spare cells). It is
+The all-layer clipping ECO takes no spare cells (specification, Spare cells). It is
 a change of the base layers in any case, since its cones are new cells, and
 the spare groups stay whole in both revisions for a later metal-only change
 of either one. The groups are fixed in the base layout, so the legalizer of
@@ -181,23 +181,22 @@ INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI22x1, XOR2x2 and SDFHx1 cells,
 so the change is written as gates of those kinds. Because a spare flop has
 only an inverted output, the sum runs on inverted register outputs.
 
-=========================== ============== ======================================
-function                    spares         groups
-=========================== ============== ======================================
-macro write enable, per net NAND2, INV     the bank's own group (``bank0`` to
-of a bank's ``we_in`` pins                 ``bank3``)
-clip increment register     3 SDFH         nearest the status counters
-clip count register         8 SDFH         nearest the status counters
-sum of the four clip flags  2 XOR2, 4 NOR2, nearest free spare of the kind to
-and its clear               2 NAND2, 2      the cells each gate joins
-                            OAI22, 1 AOI21
-saturating add, clear       6 XOR2, 10     as above
-                            NOR2, 6 NAND2,
-                            4 OAI22, 8
-                            AOI21, 3 INV
-count outputs               8 INV          as above
-reset polarity              1 INV          as above
-=========================== ============== ======================================
+=========================== ================= ==================================
+function                    spares            groups
+=========================== ================= ==================================
+macro write enable, per net NAND2, INV        the bank's own group (``bank0``
+of a bank's ``we_in`` pins                    to ``bank3``)
+clip increment register     3 SDFH            nearest the status counters
+clip count register         8 SDFH            nearest the status counters
+sum of the four clip flags  2 XOR2, 4 NOR2,   nearest free spare of the kind to
+and its clear               2 NAND2, 2 OAI22, the cells each gate joins
+                            1 AOI21
+saturating add, clear       6 XOR2, 10 NOR2,  as above
+                            6 NAND2, 4 OAI22,
+                            8 AOI21, 3 INV
+count outputs               8 INV             as above
+reset polarity              1 INV             as above
+=========================== ================= ==================================
 
 Each bank's write enable reaches its two macros' ``we_in`` pins through an
 inverter and hold buffers that the base placed. Each net that drives
@@ -231,3 +230,168 @@ nets of the groups whose spares are taken (pins removed), and the new nets
 between spares. Only those nets lose their wires and are routed again, by
 the incremental global and detailed router on the slice's signal layers
 (M2 to M6). Cells, and with them every layer up to M1, stay as they are.
+
+As built
+~~~~~~~~
+
+The change is the flow stage ``route`` of ``ahm_slice_metal``:
+``flow/lib/metal_eco.tcl`` reads the base slice's final database and the
+change from ``flow/ahm_slice_metal/metal_eco.tcl``, which writes the logic
+as gates of the spare mix and finds the registers, the clip flags, the
+write enable nets, the reset and the count's port buffers by query. It
+differs from the plan in four ways, each from the review or from a layout
+of the plan.
+
+- The first layout took the nearest free spare for each gate and missed
+  setup at SS by 1002 ps, since x1 gates 40 to 100 um apart drove long
+  wires with slow edges. The carries into bits 4 to 8 now come from the
+  carry into bit 3 and ANDs of the count's bits 3 to 7 (look-ahead), so
+  that no path crosses more than eight gates, and the nets with many loads
+  far apart are copied: the reset's inverse through two buffers, the
+  saturation through three NAND2 gates, the carry into bit 3 through a
+  buffer. ``scripts/spare_assign.py`` then picks every spare against an
+  estimate of arrival and slew from each net's bounding box, by annealing
+  from fixed seeds, so the same database always gives the same picks.
+- Each bank's clip flag passes the bank group's BUFx2 before it reaches the
+  write enable gate and the sum. Without it the flag register's x1 output
+  broke the slew limit on its way to the sum, and the flag reached a
+  ``we_in`` pin 0.6 ps inside the macro's hold time (review finding M5).
+- The registers take the spare flops of the six groups nearest the status
+  counters (``grid3_2``, ``bank2``, ``bank3``, ``grid2_2``, ``grid4_2`` and
+  ``grid3_1``), and the gates the ten nearest groups.
+- The spare flops keep their places and take the synthesized registers'
+  names, so that the proof pairs them with the patched synthesis.
+
+Spares taken
+~~~~~~~~~~~~
+
+The change takes 94 spare cells (11 flops and 83 gates) and adds, moves,
+removes or resizes none, against the bound of 150 cells added or moved per
+slice. ``build/ahm_slice_metal/eco_cells.txt`` lists each spare with its
+group and function, and ``make check-spares-ahm_slice_metal`` checks that
+the taken ones are off their tie nets and the rest still tied.
+
+========== ======================================================================
+group      spares taken (cell, function)
+========== ======================================================================
+bank0      buf0 clip flag copy; nand20, inv0 write enable of both macros
+bank1      buf0 clip flag copy; nand20/inv0 and nand21/inv1 write enables of
+           the two macros; xor20 sum bit 7; nor20, nor21 saturation and clear
+           of bit 1 and 2; aoi210 clear of bit 7
+bank2      sdf0 ``stat_clip_count[0]``; sdf1 ``clip_increment[0]``; buf0
+           clip flag copy; nand20/inv0 and nand21/inv1 write enables; oai220,
+           xor20 sum bits 0 and 1; nor20, nor21 bit 1 and 2 carries;
+           aoi210 clear of bit 0
+bank3      sdf0 ``stat_clip_count[5]``; sdf1 ``clip_increment[2]``; buf0
+           clip flag copy; nand21/inv1 write enable; inv0 count output 4;
+           nor20 AND of bits 3 and 4; nor21 carry 4; nand20 sum 3; xor20 sum
+           5; aoi210 clear of bit 5
+grid3_2    sdf0, sdf1 ``stat_clip_count[2]``, ``[3]``; inv0, inv1 count
+           outputs 0 and 3; nand20, oai220 sums 0 and 3; xor20 half sum of
+           bit 2; nor20, nand21 ANDs of bits 3 to 6; nor21 carry 6; aoi210
+           clear of bit 3
+grid3_1    sdf0 ``stat_clip_count[1]``; sdf1 ``clip_increment[1]``; buf0
+           clear copy of bits 0 to 3; nand21, oai220 flag sum bit 1; aoi210,
+           nor21 clear of sum bits 1 and 2; inv0, inv1 count outputs 1 and 2;
+           xor20, nor20 half sum and carry of bit 1
+grid4_2    sdf0 ``stat_clip_count[4]``; inv0 count output 5; inv1, nand20
+           ANDs of bits 3 to 5; nor20 carry 5; xor20 sum 4; aoi210 clear of
+           bit 4
+grid2_2    sdf0, sdf1 ``stat_clip_count[7]``, ``[6]``; inv0, inv1 count
+           outputs 7 and 6; nor21 AND of bits 3 to 7; nor20 carry 7; nand20,
+           nand21 saturation copies; xor20 sum 6; aoi210 clear of bit 6
+grid4_1    inv0 reset inverse; buf0 its copy for bits 4 to 7; xor20, nor20,
+           nand21, oai220 flag sum of banks 2 and 3 and bit 0; nor21 clear of
+           sum bit 0
+crossbar   xor20, nor20 flag sum of banks 0 and 1; aoi210, inv1 carry into
+           bit 2; nor21 clear of bit 1
+grid1_2    xor20 sum 2; aoi210, buf0 carry into bit 3 and its copy; inv0,
+           inv1, nor20, nand21 saturation; nor21 saturation of bit 2
+========== ======================================================================
+
+================ ======= ===== ======= ======= ====== ====== ====== ====== =====
+kind             INVx1   BUFx2 NAND2x1 NOR2x1  AOI21  OAI22  XOR2x2 SDFHx1 all
+================ ======= ===== ======= ======= ====== ====== ====== ====== =====
+taken            19      7     15      19      9      4      10     11     94
+in the slice     38      19    38      38      19     19     19     38     228
+================ ======= ===== ======= ======= ====== ====== ====== ====== =====
+
+
+Clock leaves and scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new flop joins the leaf of the nearest flop that the clock reaches
+through buffers alone, and that flop's chain just ahead of it.
+
+=================================== ================= ===== =====================================
+register                            leaf              chain ahead of
+=================================== ================= ===== =====================================
+``u_status.stat_clip_count[0]``     clknet_leaf_23    6     ``g_bank[2].u_bank.address[5]``
+``u_status.clip_increment[0]``      clknet_leaf_23    6     ``g_bank[2].u_bank.chip_enable``
+``u_status.stat_clip_count[1]``     clknet_leaf_17    5     ``g_bank[1].u_bank.add_readback``
+``u_status.clip_increment[1]``      clknet_leaf_17    5     ``g_bank[1].u_bank.add_readback``
+``u_status.stat_clip_count[2]``     clknet_leaf_25    7     ``g_bank[3].u_bank.address[2]``
+``u_status.stat_clip_count[3]``     clknet_leaf_26    7     ``g_bank[3].u_bank.add_valid``
+``u_status.stat_clip_count[4]``     clknet_leaf_37    7     ``g_bank[3].u_bank.write_enable``
+``u_status.stat_clip_count[5]``     clknet_leaf_37    7     ``g_bank[3].u_bank.chip_enable``
+``u_status.clip_increment[2]``      clknet_leaf_37    7     ``g_bank[3].u_bank.chip_enable``
+``u_status.stat_clip_count[6]``     clknet_leaf_21    4     ``g_bank[0].u_bank.address[4]``
+``u_status.stat_clip_count[7]``     clknet_leaf_21    4     ``g_bank[0].u_bank.address[4]``
+=================================== ================= ===== =====================================
+
+The slice's chains 4 to 7 grow from 612, 613, 612 and 613 flops to 614,
+615, 614 and 618, and ``scan_chains.txt`` carries the new lengths and
+parities. The six leaves that gain sinks gain 0.6 to 4.9 fF, and
+the clock reaches their other sinks 0.2 to 8.8 ps later at SS; the table
+is in ``runs/make_signoff_5.rst``. The scan shift bench passes through
+every chain of the slice and of the metal-only top, whose chains 4, 5 and 6
+grow from 3,337, 3,341 and 6,345 flops to 3,345, 3,349 and 6,373.
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+The change alters the slice's metal and vias from V1 to M6: M2, M3, M4, M5
+and M6 and V1, V2, V3, V4 and V5, ten masks. Every routing layer of the
+slice changed, so ``frozen`` holds no metal layer; it keeps the cells, taps
+and fill in their places (``base_layers``) instead. Every layer below V1 is equal in
+the GDS. M1 holds 91 more shapes, the enclosures of new V1 vias, which lie
+inside the cells' pins, so its drawing is the same (``make
+check-gds-layers``, which fails when a layer below M2 other than V1
+differs). At the top the same ten layers differ, inside the
+four slices, and the top's own M7 and V6 are equal.
+
+Timing
+~~~~~~
+
+The metal-only revision is held to the same limits, in both modes. Setup
+at SS and hold at FF from each level's sign-off and from flat timing of the
+top (make signoff 5):
+
+================= ================== ================== ==================
+level             base               all-layer          metal-only
+================= ================== ================== ==================
+slice             +26.7 / +10.1 ps   +26.7 / +10.1 ps   +18.6 / +9.0 ps
+top               +26.4 / +12.8 ps   +26.4 / +12.8 ps   +26.4 / +12.8 ps
+flat, inside      +26.7 / +10.1 ps   +26.7 / +10.1 ps   -7.0 / +9.0 ps
+flat, top ports   +26.4 / +12.8 ps   +26.4 / +12.8 ps   +26.4 / +12.8 ps
+================= ================== ================== ==================
+
+The slice's worst path through the spares is the count's look-ahead carry,
+``stat_clip_count[2]`` to ``stat_clip_count[6]`` (+18.6 ps at SS). The
+write enable gates keep +25.2 ps of hold at the macro pins at FF. Flat
+timing of the metal-only top misses setup by 7.0 ps on the clear of the
+count: the reset reaches the slice from the top's reset pipeline later
+than the slice's 150 ps input budget assumes, and then crosses the clear's
+inverter, its buffer copy and the clearing NOR2, which stand in three
+groups (510 ps). The slice's and the top's sign-offs pass on that path;
+flat timing alone sees the miss, and it is open.
+
+The top
+~~~~~~~
+
+The metal-only top is the base top's layout over the metal-only slices'
+views and GDS. Its own ``final.def`` and ``final.v`` are the base top's
+byte for byte, so its ``frozen`` check stops as the all-layer top's does:
+that ``tool:`` row of ``signoff/pending`` and ``make check-top-eco-unchanged
+ECO_TOP=build/ahm_top_metal`` apply to it in the same way, and no other row
+stands for it.

@@ -9,27 +9,45 @@ each hardened on its own, with 35 SRAM macros from the kit inside them. The
 radio unit places ``ahm_top`` as a macro. The partitions' views come with
 it, so that the block can be timed flat and each level checked alone.
 
-Two revisions ship with the same ports, outline, pins, macros and clock
-tree. The base revision drives ``CLIP_COUNT`` with zero. In the clipping
-revision a sample flagged as ADC-clipped updates no accumulator and each
-slice counts it in ``CLIP_COUNT`` (register 2 of ring nodes 1 to 4). The
-ECO on each slice adds 54 cells (the change's 53 and one hold delay cell)
-and removes 13 that were left without loads, and moves none. The top's own layout is the same file in both
+Three revisions ship with the same ports, outline, pins, macros and clock
+tree. The base revision drives ``CLIP_COUNT`` with zero. In the two
+clipping revisions a sample flagged as ADC-clipped updates no accumulator
+and each slice counts it in ``CLIP_COUNT`` (register 2 of ring nodes 1 to
+4). The all-layer clipping revision (``ahm_slice_eco`` under
+``ahm_top_eco``) adds 54 cells to each slice (the change's 53 and one hold
+delay cell), removes 13 that were left without loads and moves none. The
+metal-only clipping revision (``ahm_slice_metal`` under ``ahm_top_metal``)
+wires the same change from 94 of the slice's spare cells and changes only
+metal and vias. The top's own layout is the same file in all three
 revisions.
 
 What stands where in sign-off is in the README. In short, ``ahm_slice``,
-``ahm_stats``, ``ahm_top`` and the revised slice give SIGNOFF PASS. The
-revised top passes every check but ``frozen``, which the sign-off command
-cannot run on a layout that did not change, so the revised top is not
-signed off; ``make check-top-eco-unchanged`` shows that its own layout is
-the base top's, file for file.
+``ahm_stats``, ``ahm_top`` and both revised slices give SIGNOFF PASS. The
+revised tops pass every check but ``frozen``, which the sign-off command
+cannot run on a layout that did not change, so they are not signed off;
+``make check-top-eco-unchanged`` shows that their own layout is the base
+top's, file for file.
+
+Which clipping revision to take
+-------------------------------
+
+Until the base layers of the chip are committed, either clipping revision
+can be taken. Once they are, only the metal-only revision can: it keeps
+every cell, tap and fill cell of the base in its place, and its GDS differs
+from the base's on M2, M3, M4, M5 and M6 and V1, V2, V3, V4 and V5 alone,
+inside the four slices (``make check-gds-layers`` at the slice and at the top). That is ten masks. Every layer below V1
+is the base's, and so are the top's own M7 and V6. The all-layer revision
+places new cells and removes others, so it changes the front-end layers too
+and needs a full mask set. Both clipping revisions behave alike at the
+ports and over the ring, and both are proved against the same synthesis of
+``eco/clip.patch``.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions from the final
-databases, ``build/handoff/base`` and ``build/handoff/clip``, and reads each
-one back before it counts. ``make -j3 -k signoff`` builds them too. Each
+``make handoff`` writes the views of the three revisions from the final
+databases, ``build/handoff/base``, ``build/handoff/clip`` and
+``build/handoff/metal``, and reads each one back before it counts. ``make -j3 -k signoff`` builds them too. Each
 folder has a manifest with the sha256 of every file, the commit and the
 sign-off verdict of each level from the run that built it.
 
@@ -46,12 +64,12 @@ SDC     ``func`` and ``shift`` at SS and FF, budgets as numbers    4
 ======= ========================================================== =====
 
 Every level has these files, named after it, for example
-``ahm_top_func_ss.sdc``. In the clipping revision the revised slice's files
-are named ``ahm_slice_eco``, while the cell inside them is ``ahm_slice``, so
-the top's netlist links them unchanged. The SDC comes once for each corner, because the register from
+``ahm_top_func_ss.sdc``. In the clipping revisions the revised slice's
+files are named ``ahm_slice_eco`` and ``ahm_slice_metal``, while the cell
+inside them is ``ahm_slice``, so the top's netlist links them unchanged. The SDC comes once for each corner, because the register from
 whose clock arrival the port budgets count is picked at each corner. The
 kit has one set of RC rules, so the slow and fast SPEF hold the same
-extraction. The LEF is the same in both revisions; the slice's GDS,
+extraction. The LEF is the same in every revision; the slice's GDS,
 netlist, SPEF and Liberty differ.
 
 Before a revision's manifest is written, every view is read back. The LEF
@@ -232,11 +250,15 @@ No standard cell lies further from a group than 52.2 um in a slice,
 from the cell's origin to the group's centre); ``make check-spares``
 measures it on the final layouts and gives each group's place with
 ``scripts/check_spares.py LEVEL build/LEVEL/final.def --list FILE``;
-``runs/spare_groups_4.rst`` lists them for release 1.1. A
-change that takes a spare cell connects its inputs and output in metal,
-disconnects them from the tie net, and for a flop joins its clock to the
-nearest leaf net of its clock and, if it is to be tested, its scan pins to
-the nearest chain. The clipping revision uses no spare cell.
+``runs/spare_groups_4.rst`` lists them; release 1.2 keeps them in the
+same places. A change that takes a spare cell connects its inputs and
+output in metal, disconnects them from the tie net, and for a flop joins
+its clock to the nearest leaf net of its clock and, if it is to be tested,
+its scan pins to the nearest chain. The all-layer clipping revision uses no
+spare cell. The metal-only one takes 94 of each slice's 228 logic spares
+and leaves every group of the statistics partition and the top whole; the
+ECO notes list them by group, and ``make check-spares-ahm_slice_metal``
+holds the rest to their tie nets.
 
 Rebuilding the views
 --------------------

@@ -13,6 +13,10 @@ release commit    what it adds
                   timing ECO on sign-off's parasitics with 15 ps of setup
                   kept at the top, and a hand-off that repeats byte for byte
                   (make signoff 4, ``runs/make_signoff_4.rst``)
+1.2     5377557   the metal-only clipping revision, wired from the base
+                  slice's spare cells, with its hand-off set, and the top's
+                  lane enable placed on the path from its port (make signoff
+                  5, ``runs/make_signoff_5.rst``)
 ======= ========= ============================================================
 
 Each release is rebuilt from a clean checkout of its commit by
@@ -20,6 +24,82 @@ Each release is rebuilt from a clean checkout of its commit by
 project's own checks and writes the hand-off views. Commits after a
 release's commit that change only ``runs/`` and ``doc/`` and the README
 leave its layouts and views as they are.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 5377557, the commit that make signoff 5 built from a
+clean checkout on an empty build folder; later commits hold records and
+documents only.
+
+Contents
+~~~~~~~~
+
+======================= ===================================================
+item                    where
+======================= ===================================================
+hand-off views          ``make handoff``: ``build/handoff/base``,
+                        ``build/handoff/clip`` and ``build/handoff/metal``,
+                        each with ``manifest.json``
+integration notes       ``doc/integration.rst``, with which clipping
+                        revision to take once the base layers are committed
+clipping ECO            ``doc/eco.rst`` (both clipping revisions),
+                        ``eco/clip.patch``
+design review           ``doc/design_review.rst``, findings M1 to M19 of the
+                        metal-only plan
+sign-off configuration  ``signoff/``, with the locked limits
+run records             ``runs/``
+======================= ===================================================
+
+What changed from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A third revision, ``ahm_slice_metal`` under ``ahm_top_metal``: the
+  clipping change wired from 94 of the slice's spare cells, with no cell
+  added, moved, removed or resized. It changes M2 to M6 and V1 to V5 (ten
+  masks) inside the slices, and nothing below V1 (``doc/eco.rst``).
+- The top places the lane capture gate's enable logic on the path from
+  ``lane_tvalid`` to the gate; the enable takes 103.4 ps at SS, against
+  165.3 ps (``runs/ahm_top_timing_3.rst``). The top's layout changed with
+  it (14,808 placed cells against 14,553); the partitions' layouts are
+  release 1.1's byte for byte.
+- The RTL is unchanged.
+
+Sign-off
+~~~~~~~~
+
+==================== ============== ====== ========== ========= ======== =========
+level                verdict        checks setup, SS  hold, FF  IR drop  release
+==================== ============== ====== ========== ========= ======== =========
+``ahm_slice``        SIGNOFF PASS   28     +26.7 ps   +10.1 ps  0.531%   pending
+``ahm_stats``        SIGNOFF PASS   28     +40.8 ps   +7.7 ps   1.056%   pending
+``ahm_top``          SIGNOFF PASS   30     +26.4 ps   +12.8 ps  0.631%   pending
+``ahm_slice_eco``    SIGNOFF PASS   29     +26.7 ps   +10.1 ps  0.531%   pending
+``ahm_top_eco``      SIGNOFF OPEN   30     +26.4 ps   +12.8 ps  0.631%   pending
+``ahm_slice_metal``  SIGNOFF PASS   29     +18.6 ps   +9.0 ps   0.531%   pending
+``ahm_top_metal``    SIGNOFF OPEN   30     +26.4 ps   +12.8 ps  0.631%   pending
+==================== ============== ====== ========== ========= ======== =========
+
+The sign-offs are make signoff 5's, with ``--record``; the release column
+gives ``signoff run --release`` on that run's databases
+(``runs/release_4.rst``). ``make checks`` and ``make checks-eco`` passed in
+the run. ``make checks-metal`` failed on two checks: flat timing of
+``ahm_top_metal`` misses setup at SS by 7.0 ps on the slice's clear of the
+clip count, and the clock leaves report stopped on a capture of OpenSTA's
+output that returned nothing (its table was made by a script given in the
+run record).
+
+Open items
+~~~~~~~~~~
+
+- Flat timing of the metal-only top: setup at SS -7.0 ps inside
+  ``u_slice0``, on the path from the top's reset pipeline to
+  ``u_status.stat_clip_count[2]`` through the clear's spare gates. The
+  metal-only revision is therefore not ready for integration as built.
+- ``make check-clock-leaves`` fails as committed (see above).
+- Both revised tops' ``frozen`` check is a ``tool:`` row of
+  ``signoff/pending``; ``make check-top-eco-unchanged`` compares their
+  files with the base top's and passes for both.
 
 Release 1.1
 -----------
@@ -76,15 +156,15 @@ release 1.0. The record check is left out of a run that renews
 check less than in release 1.0; the release runs compare the figures with
 that file and pass ``record``.
 
-================== ============== ====== ========== ========= ======== =========
-level              verdict        checks setup, SS  hold, FF  IR drop  release
-================== ============== ====== ========== ========= ======== =========
-``ahm_slice``      SIGNOFF PASS   28     +26.7 ps   +10.1 ps  0.531%   PASS (29)
-``ahm_stats``      SIGNOFF PASS   28     +40.8 ps   +7.7 ps   1.056%   PASS (29)
-``ahm_top``        SIGNOFF PASS   30     +26.4 ps   +9.9 ps   0.631%   PASS (31)
-``ahm_slice_eco``  SIGNOFF PASS   29     +26.7 ps   +10.1 ps  0.531%   PASS (30)
-``ahm_top_eco``    SIGNOFF OPEN   30     +26.4 ps   +9.9 ps   0.631%   not run
-================== ============== ====== ========== ========= ======== =========
+==================== ============== ====== ========== ========= ======== =========
+level                verdict        checks setup, SS  hold, FF  IR drop  release
+==================== ============== ====== ========== ========= ======== =========
+``ahm_slice``        SIGNOFF PASS   28     +26.7 ps   +10.1 ps  0.531%   PASS (29)
+``ahm_stats``        SIGNOFF PASS   28     +40.8 ps   +7.7 ps   1.056%   PASS (29)
+``ahm_top``          SIGNOFF PASS   30     +26.4 ps   +9.9 ps   0.631%   PASS (31)
+``ahm_slice_eco``    SIGNOFF PASS   29     +26.7 ps   +10.1 ps  0.531%   PASS (30)
+``ahm_top_eco``      SIGNOFF OPEN   30     +26.4 ps   +9.9 ps   0.631%   not run
+==================== ============== ====== ========== ========= ======== =========
 
 The sign-offs are make signoff 4's, of commit 9d6a7fc, from a clean
 checkout on an empty build folder; the release runs (``signoff run

@@ -11,7 +11,9 @@ the rows from ``ahm_slice sign 5`` to ``handoff 3`` from make signoff 3,
 in a clean checkout of the release commit 3679051, and the rows from
 ``ahm_stats sign 6`` to ``release 3`` from make signoff 4 and its first
 attempt (commits 9d6a7fc and d94e4e6, the same layouts), with the spare
-cells of release 1.1. From those rows on, the overflow column gives the
+cells of release 1.1, and the rows from ``ahm_slice sign 7`` on from make
+signoff 5, a clean checkout of the release commit 5377557 of release 1.2.
+From those rows on, the overflow column gives the
 last global route's gcell edges over their adjusted capacity (all with
 free tracks) and the DRC column the router's violations after detailed
 routing and the timing ECO; earlier rows read neither. Times are in ps: setup at the
@@ -71,4 +73,13 @@ ahm_top timing 2  timing report   +26.4  0      +9.9   2 gcell edges     0      
 handoff 4         hand-off views  +26.4  0      +9.9   2 gcell edges     0       161,049    ``handoff_4.rst``
 release 3         release bars    +26.4  0      +9.9   2 gcell edges     0       161,049    ``release_3.rst``
 ahm_top timing 3  timing report   +26.4  0      +12.8  1 gcell edge      0       161,049    ``ahm_top_timing_3.rst``
+ahm_slice sign 7  whole sign-off  +26.7  0      +10.1  30 gcell edges    0       26,062     ``make_signoff_5.rst``
+ahm_stats sign 7  whole sign-off  +40.8  0      +7.7   none reported     0       5,946      ``make_signoff_5.rst``
+slice_eco 6       whole sign-off  +26.7  0      +10.1  none reported     0       26,062     ``make_signoff_5.rst``
+slice_metal 1     whole sign-off  +18.6  0      +9.0   as ahm_slice      0       26,062     ``make_signoff_5.rst``
+ahm_top signoff 7 whole sign-off  +26.4  0      +12.8  1 gcell edge      0       161,049    ``make_signoff_5.rst``
+top_eco 6         whole, OPEN     +26.4  0      +12.8  as ahm_top        0       161,049    ``make_signoff_5.rst``
+top_metal 1       whole, OPEN     +26.4  0      +12.8  as ahm_top        0       161,049    ``make_signoff_5.rst``
+flat top_metal 1  flat timing     -7.0   -7.0   +9.0   as ahm_top        0       161,049    ``make_signoff_5.rst``
+handoff 5         hand-off views  +26.4  0      +12.8  1 gcell edge      0       161,049    ``make_signoff_5.rst``
 ================= =============== ====== ====== ====== ================= ======= ========== =============================

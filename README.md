@@ -9,51 +9,55 @@ log-domain metrics per antenna, flags each antenna whose metric stands apart
 from its 3x3 panel neighbours, and sends the results on a 64-bit AXI4-Stream
 and a 64-bit alarm vector. Four slices (`ahm_slice`) and a statistics
 partition (`ahm_stats`) are hardened on their own and placed in one top
-(`ahm_top`), with 35 SRAM macros in all. Two revisions ship: the base, and
-the clipping revision (`eco/`), in which a sample flagged as ADC-clipped
-updates no accumulator and is counted per slice.
+(`ahm_top`), with 35 SRAM macros in all. Three revisions ship: the base,
+and two implementations of the clipping change (`eco/`), in which a sample
+flagged as ADC-clipped updates no accumulator and is counted per slice.
+The all-layer revision adds cells to each slice; the metal-only revision
+wires the same change from the slices' spare cells in metal and vias
+alone, for use once the base layers are committed.
 
 ![ahm_top, routed: four slices, the statistics partition on the east, the north and south strips](runs/ahm_top.png)
 
-`ahm_top` as routed in make signoff 4, commit 9d6a7fc (supply straps
-hidden; `scripts/image.tcl`).
+`ahm_top` as routed in make signoff 5, commit 5377557 (supply straps
+hidden; `scripts/image.tcl`). The metal-only slice's changed wires over the
+base slice are in `runs/ahm_slice_metal.png` (`scripts/image_metal.py`).
 
 ## Where it stands
 
-Figures below come from make signoff 4: `make -j3 -k signoff` in a clean
-checkout of commit 9d6a7fc on an empty build folder, one run that carried
-all five levels, the project's own checks, the flow's timing reports and
-the hand-off of both revisions through (`runs/make_signoff_4.rst`), unless
-a row names another run. The last commit with a change to the flow or the
-checks is 9243ab5, which release 1.1 names; it changes only the flat
-timing check, which crashed on the spare flops in make signoff 4 and was
-run again on that run's databases. The RTL is frozen at commit 957c32a:
-from there on an RTL change needs a reason from a report, a review or a
-failing test, and says so in its commit. The clipping revision changes the
-RTL only through `eco/clip.patch`.
+Figures below come from make signoff 5: `make -j3 -k signoff` in a clean
+checkout of commit 5377557 on an empty build folder, one run that carried
+all seven levels, the own checks of the three revisions, the flow's timing
+reports and the hand-off of the three revisions through
+(`runs/make_signoff_5.rst`), unless a row names another run. Commit
+5377557 is release 1.2; later commits hold records and documents only. The
+RTL is frozen at commit 957c32a, and the clipping revisions change it only
+through `eco/clip.patch`.
 
 - `ahm_slice`: **SIGNOFF PASS**, 28 checks (the run renewed
   `runs/signoff.csv`, so `record` was written, not compared).
 - `ahm_stats`: **SIGNOFF PASS**, 28 checks.
-- `ahm_top`: **SIGNOFF PASS**, 30 checks, `drc` (346 windows), `ir`,
-  `levels`, the outline goals and the four planted faults among them.
-- `ahm_slice_eco` (clipping revision of the slice): **SIGNOFF PASS**, 29
+- `ahm_top`: **SIGNOFF PASS**, 30 checks, `drc`, `ir`, `levels`, the
+  outline goals and the four planted faults among them.
+- `ahm_slice_eco` (all-layer clipping revision): **SIGNOFF PASS**, 29
   checks, `frozen` and `equiv` among them, with 54 cells added, 13 removed
   and none moved.
-- `ahm_top_eco` (clipping revision of the top): **not signed off**.
-  Its whole sign-off, `drc` included (346 windows), passed 30 checks and
-  left `frozen` open (SIGNOFF OPEN): `frozen` stops because its start
-  layout equals the final one, since the revised top's own layout is the
-  base top's byte for byte. It is a `tool:` row in `signoff/pending`, and
-  `make check-top-eco-unchanged` compares the files in its place and
-  passes. This alone keeps the revised top from SIGNOFF PASS.
-- The release bars (`signoff run --release`, with `record` compared) pass at
-  `ahm_slice`, `ahm_stats` and `ahm_slice_eco` on databases equal to make
-  signoff 4's byte for byte; and at `ahm_top` (31 checks); it was not run at `ahm_top_eco`, where `frozen` would fail it (`runs/release_3.rst`).
-- The project's own checks: spares, scan shift of every level, reset, latency,
-  pass count, SRAM power and the revised top's files passed in make
-  signoff 4; flat timing stopped there on the spare flops, and after
-  commit 9243ab5 passed on the same databases for both tops.
+- `ahm_slice_metal` (metal-only clipping revision): **SIGNOFF PASS**, 29
+  checks, `frozen` (base layers, ports, pins, outline, clock tree but the
+  eleven new sinks) and `equiv` among them; 94 spare cells taken, no cell
+  added, moved, removed or resized; setup +18.6 ps at SS, hold +9.0 ps at
+  FF.
+- `ahm_top_eco` and `ahm_top_metal`: **not signed off**. Each passed 30
+  checks, `drc` included, and left `frozen` open (SIGNOFF OPEN): `frozen`
+  stops because the start layout equals the final one, since each revised
+  top's own layout is the base top's byte for byte. That is a `tool:` row
+  in `signoff/pending` for each, and `make check-top-eco-unchanged`
+  compares the files in its place and passes for both.
+- Own checks: `make checks` and `make checks-eco` passed in the run. `make
+  checks-metal` **failed** on two checks: flat timing of `ahm_top_metal`
+  misses setup at SS by 7.0 ps inside `u_slice0`, on the clear of the clip
+  count, and `make check-clock-leaves` stopped on its own reading of
+  OpenSTA's reports. Its other checks passed.
+- The release bars: `signoff run --release` runs on make signoff 5's databases, one level at a time, after the run; what they gave is in `runs/release_4.rst` and `doc/release.rst`.
 
 ## Releases
 
@@ -62,107 +66,102 @@ Releases are named by commit; the repository holds no tags
 
 - Release 1.0, commit 3679051: both revisions signed off with their
   hand-off, make signoff 3 (`runs/make_signoff_3.rst`).
-- Release 1.1, commit 9243ab5: spare cells in every level for metal-only
-  changes, the timing ECO on sign-off's parasitics with 15 ps of setup kept
-  at the top, and a hand-off that repeats byte for byte (36 of 36 files per
-  revision from two builds, `runs/handoff_4.rst`). Its layouts and views
-  are make signoff 4's.
+- Release 1.1, commit 9243ab5: spare cells in every level, the timing ECO
+  on sign-off's parasitics, a hand-off that repeats byte for byte. Its
+  layouts and views are make signoff 4's, a run of its parent commit.
+- Release 1.2, commit 5377557: the metal-only clipping revision with its
+  hand-off set, and the top's lane enable placed on the path from its
+  port; make signoff 5 is a run of that commit itself.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 0.943 ns at SS, hold at FF, 5% OCV | slice setup +26.7 ps, hold +10.1 ps; stats setup +40.8 ps, hold +7.7 ps | whole sign-off, make signoff 4 |
-| core clock, top | as above | setup +26.4 ps (release 1.0: +4.0 ps), hold +9.9 ps, on the partitions' views; the flow's timing report gives the same (`runs/ahm_top_timing_2.rst`) | whole top sign-off, make signoff 4 |
-| flat timing | as above, all levels' netlists and parasitics | setup at SS +26.7 ps inside the levels and +26.4 ps on the port paths, against the top's own budgets; hold at FF +10.1 ps inside and +9.9 ps at the ports, in both modes, both tops; 218 spare flops, clock tied, left out | `make checks`, `make checks-eco` on make signoff 4's databases |
-| throughput | 8 samples a cycle | 8.0 (bench `FIGURE samples_per_cycle`) | bench in sign-off, make signoff 4 |
+| core clock | 0.943 ns at SS, hold at FF, 5% OCV | slice setup +26.7 ps, hold +10.1 ps; stats setup +40.8 ps, hold +7.7 ps; metal-only slice setup +18.6 ps, hold +9.0 ps | whole sign-off, make signoff 5 |
+| core clock, top | as above | setup +26.4 ps, hold +12.8 ps, on the partitions' views, in all three revisions; the flow's timing report gives the same | whole top sign-offs, make signoff 5 |
+| flat timing | as above, all levels' netlists and parasitics | base and all-layer tops: setup at SS +26.7 ps inside the levels and +26.4 ps on the port paths, hold at FF +10.1 and +12.8 ps, both modes. Metal-only top: **setup at SS -7.0 ps inside** (the slice's clear of the clip count), +26.4 ps at the ports; hold at FF +9.0 and +12.8 ps | `make checks`, `checks-eco`, `checks-metal`, make signoff 5 |
+| lane capture gate | (review: enable on the path from the port) | enable 103.4 ps from the port at SS (was 165.3 ps), slack +129.6 ps (was +118.9 ps) | `runs/ahm_top_timing_3.rst` |
+| throughput | 8 samples a cycle | 8.0 (bench `FIGURE samples_per_cycle`) | bench in sign-off, make signoff 5 |
 | statistics pass | at most 40,000 cycles | 8,555 cycles at the bench's load; 6,554 with the input idle, as the specification's schedule gives | bench in sign-off; `ahm_top_extra_tb` |
-| latency, lane to bank write | at most 12 cycles | 11 to 12 cycles | `make checks`, make signoff 4 |
-| SLVT share | at most 28% | slice 11.0%, stats 5.2%, top 5.8% of cells | `make check-floorplan CHECK_STAGE=final`, make signoff 4 |
-| utilization | 56% per partition | slice 58.54%, stats 60.27% (after tree, repair and spares) | `make check-floorplan CHECK_STAGE=final`, make signoff 4 |
-| channels | at most 10 um | 4 x 9.99 um | `make check-floorplan LEVEL=ahm_top CHECK_STAGE=final`, make signoff 4 |
-| outlines | as set at RTL freeze, locked as die-area goals | slice 199.962 x 133.920 um, stats 79.434 x 79.110 um, top 953.478 x 171.450 um | sign-off `goals`, make signoff 4 |
+| latency, lane to bank write | at most 12 cycles | 11 to 12 cycles | `make checks`, make signoff 5 |
+| SLVT share | at most 28% | slice 11.0%, stats 5.2%, top 8.7% of cells | `make check-floorplan CHECK_STAGE=final`, make signoff 5 |
+| utilization | 56% per partition | slice 58.54%, stats 60.27% (after tree, repair and spares) | `make check-floorplan CHECK_STAGE=final`, make signoff 5 |
+| channels | at most 10 um | 4 x 9.99 um | `make check-floorplan LEVEL=ahm_top CHECK_STAGE=final`, make signoff 5 |
+| outlines | as set at RTL freeze, locked as die-area goals | slice 199.962 x 133.920 um, stats 79.434 x 79.110 um, top 953.478 x 171.450 um | sign-off `goals`, make signoff 5 |
 | routing layers | partitions M6, top M7 | met | sign-off `routing`, floorplan check |
-| static IR drop | 2% per partition, 1% top | slice 0.53%, stats 1.06%, top 0.631% | sign-off `ir`, make signoff 4 |
-| DRC | no class beyond a stock block's | every level passes (slice 56, stats 36, tops 346 windows); the router left 0 violations at every level | sign-off `drc`, make signoff 4 |
-| SRAM power | 3 mW and 0.4 mW per macro assumed | 3.004 to 3.015 mW per 256x128, 2.40 mW per 64x21 | `make checks`, make signoff 4 |
-| cells (estimates) | slice 24,000, stats 20,000, top 10,000 | synthesis 20,152, 19,022, 7,668 | sign-off `size`, make signoff 4 |
-| placed instances | about 126,000 and 35 SRAMs | 167,637 standard cells with taps, tree, repair and spares, without fill and decap, and 35 SRAMs; of them 1,417 spare cells (`doc/specification.rst`, Sizes as built) | final DEFs, make signoff 4 |
-| spare cells | (issue: about 1%, at most 2%) | slice 247, stats 234, top 195: 0.83%, 0.91%, 1.21% of the standard-cell area; furthest cell 39.8, 21.3, 142.7 um from a group against 52.2, 24.1, 201.6 um stated | `make check-spares`, make signoff 4 |
-| power | (none locked) | slice 33.0 mW, stats 15.6 mW, top 155.4 mW in all | sign-off, make signoff 4 |
-| scan | 8 chains a level, shifted through | all chains of all levels and of both revised levels shift; spare flops are on no chain | `make checks`, `make checks-eco`, make signoff 4 |
-| ECO | at most 150 cells added or moved per slice | 54 added (11 of them flops, 1 a hold delay cell), 0 moved, 13 removed | sign-off `frozen` of `ahm_slice_eco`, make signoff 4 |
-| hand-off | views of both revisions | 36 files per revision, read back; two builds of one commit equal byte for byte | make signoff 4, `runs/handoff_4.rst` |
+| static IR drop | 2% per partition, 1% top | slice 0.53%, stats 1.06%, top 0.631% | sign-off `ir`, make signoff 5 |
+| DRC | no class beyond a stock block's | every level passes (slices 56, stats 36, tops 346 windows); the router left 0 violations at every level | sign-off `drc`, make signoff 5 |
+| SRAM power | 3 mW and 0.4 mW per macro assumed | 3.004 to 3.015 mW per 256x128, 2.40 mW per 64x21 | `make checks`, make signoff 5 |
+| cells (estimates) | slice 24,000, stats 20,000, top 10,000 | synthesis 20,152, 19,022, 7,668 | sign-off `size`, make signoff 5 |
+| placed instances | about 126,000 and 35 SRAMs | 167,892 standard cells with taps, tree, repair and spares, without fill and decap, and 35 SRAMs; of them 1,417 spare cells | final DEFs, make signoff 5 |
+| spare cells | (issue: about 1%, at most 2%) | slice 247, stats 234, top 195: 0.83%, 0.91%, 1.21% of the standard-cell area; furthest cell 39.8, 21.3, 142.4 um from a group against 52.2, 24.1, 201.6 um stated | `make check-spares`, make signoff 5 |
+| power | (none locked) | slice 33.0 mW, stats 15.6 mW, top 155.6 mW in all | sign-off, make signoff 5 |
+| scan | 8 chains a level, shifted through | all chains of all levels and of the four revised levels shift; spare flops are on no chain unless taken | `make checks`, `checks-eco`, `checks-metal`, make signoff 5 |
+| ECO, all-layer | at most 150 cells added or moved per slice | 54 added (11 of them flops, 1 a hold delay cell), 0 moved, 13 removed | sign-off `frozen` of `ahm_slice_eco`, make signoff 5 |
+| ECO, metal-only | no cell added or moved; at most 150 spares | 94 spares taken (11 flops), 0 added, moved, removed or resized; M2 to M6 and V1 to V5 changed (10 masks), nothing below V1 | sign-off `frozen` of `ahm_slice_metal`, `make check-gds-layers`, make signoff 5 |
+| hand-off | views of every revision | 36 files per revision in three revisions, each read back (links, GDS, top timing equal to sign-off's); no second build of this commit's hand-off | make signoff 5 |
 
 ## Closed and open
 
 Closed:
 
 - Specification, interface, integration notes, release notes and the design
-  review with every finding (R1 to R9, S1 to S4) tied to a bench run
-  (`doc/`).
+  review with every finding (R1 to R9, S1 to S4, and M1 to M19 of the
+  metal-only plan) tied to a bench run or a check (`doc/`).
 - RTL of every level, the reference model and the self-checking top-level
   bench (12 runs); coverage and mutant scores pass at every level.
-- Spare cells in every level (release 1.1): groups of 13 cells beside the
-  likeliest fixes and on a grid, fixed before the clock tree by the flow
-  stage `spares`, with their mix, reason, places and distances in the
-  specification (Spare cells), their places in `runs/spare_groups_4.rst`,
-  and `make check-spares`, seen to fail on a moved column of groups (the
-  planted fault `spare_column_moved`, caught inside the top's sign-off).
-- The timing ECO repairs on OpenROAD's extraction, as sign-off times: the
-  slice's hold rose from +8.4 to +10.1 ps, and the top's worst setup is
-  +26.4 ps, above the 15 ps target (`runs/ahm_top_timing_2.rst`).
-- The hand-off repeats byte for byte: its SPEF files carry the commit's
-  date, and two builds of commit d94e4e6 from empty folders gave the same
-  36 files in each revision (`runs/handoff_4.rst`).
-- One `make -j3 -k signoff` run in a clean checkout, make signoff 4 of
-  commit 9d6a7fc, carried all five levels, the timing reports and the
-  hand-off through on an empty build folder, each level's sign-off whole
-  with `drc`, the extra benches and the planted faults. Its layouts equal
-  byte for byte those of a first run of commit d94e4e6, whose top failed
-  only on a planted fault that named a net renamed by the respin.
-- The flow's final timing report extracts the final layout with OpenROAD,
-  as sign-off does, and gives sign-off's figures to 0.1 ps, at all five
-  levels, the revised ones included (`runs/make_signoff_4.rst`).
-- Flat timing judges the top's port paths against the budgets of the top's
-  own sign-off, and each own check was seen to fail once on a bad input;
-  five of those faults are `[[fault]]` entries that sign-off plants
-  (`runs/own_checks_1.rst`, `runs/make_signoff_4.rst`).
-- Benches of each partition alone and a second top bench, given to
-  sign-off as `[[extra_bench]]`: they catch slice mutants 95, 104 and 111,
-  revised slice 96 and 105, stats 103 and top 104 (the revised top's 106)
-  (`runs/ahm_slice_bench_1.rst`, `runs/ahm_stats_bench_1.rst`,
-  `runs/ahm_top_bench_1.rst`). `make check-pass-count` runs 256 passes of
-  the statistics partition and catches stats 16.
-- The clipping revision: patch, bench run `clip`, layout change on the
-  routed slice by script (`flow/lib/functional_eco.tcl`), see `doc/eco.rst`;
-  the revised slice gives SIGNOFF PASS. It takes no spare cells.
-- The floorplan check prints the top's utilization without a verdict, since
-  the top has no target.
+- Spare cells in every level: groups of 13 cells beside the likeliest
+  fixes and on a grid, fixed before the clock tree (specification, Spare
+  cells; `make check-spares`).
+- The all-layer clipping revision: patch, bench run `clip`, layout change on
+  the routed slice by script (`flow/lib/functional_eco.tcl`); the revised
+  slice gives SIGNOFF PASS.
+- The metal-only clipping revision (release 1.2): the change wired from 94
+  spare cells of the base slice's final database by `flow/lib/metal_eco.tcl`
+  and `flow/ahm_slice_metal/metal_eco.tcl`, with spares picked by
+  `scripts/spare_assign.py`; the slice gives SIGNOFF PASS with `frozen` on
+  its base layers; the change alters M2 to M6 and V1 to V5 alone
+  (`make check-gds-layers`, seen to fail on a copy with one moved cell);
+  every chain shifts with its new length; its hand-off set is built and
+  read back. See `doc/eco.rst`.
+- The top's lane capture gate: its enable logic is found from the gate by
+  query and placed on the path from `lane_tvalid`; the enable takes
+  103.4 ps at SS instead of 165.3 ps (`runs/ahm_top_timing_3.rst`).
+- Release 1.2 is the commit that its whole run built (make signoff 5 of
+  5377557), with all seven levels, the own checks of every revision and the
+  hand-off of the three revisions in that one run.
+- The flow's final timing report gives sign-off's figures and, for the
+  metal-only slice, the paths through the spares taken.
 
 Open (each with its figure in `signoff/pending` where the command judges it):
 
-- The revised top's `frozen`, a `tool:` row (see above), tried again with
-  sign-off 1.6d in make signoff 4; it still stops. `signoff run --release`
-  at the revised top was not run for release 1.1; it failed on this row
-  alone at release 1.0 (`runs/release_2.rst`).
-- No whole `make -j3 -k signoff` ran on the release commit 9243ab5 itself:
-  make signoff 4 ran its parent 9d6a7fc, and 9243ab5 changes only the flat
-  timing check, which then passed on that run's databases. A second build
-  of 9d6a7fc's or 9243ab5's hand-off was not made; two builds of d94e4e6
-  were (`runs/handoff_4.rst`).
-- The lane capture clock gate reads +118.9 ps because the tree builder
-  clocks it from a late branch in this respin; no step holds it there, and
-  its enable still runs 173 um east and back (`runs/ahm_top_timing_2.rst`).
-  The top's worst setup, +26.4 ps, is now on `res_tready` into the result
-  registers, whose paths carry hold delay cells from the flow's 30 ps hold
-  margin at the top.
+- **Flat timing of the metal-only top misses setup at SS by 7.0 ps** inside
+  `u_slice0`, from the top's reset pipeline to
+  `u_status.stat_clip_count[2]` through the clear's spare inverter, its
+  buffer copy and the clearing NOR2 (about 510 ps in three groups). The
+  slice's and the top's sign-offs pass on that path, against the slice's
+  150 ps input budget and through the slice's view. The metal-only
+  revision is not ready for integration until a respin takes the clear
+  from a reset net beside each cluster of registers and counts the reset's
+  flat arrival in the spare picks. `make checks-metal` failed on it in
+  make signoff 5.
+- `make check-clock-leaves` fails as committed: it read OpenSTA's reports
+  through `with_output_to_variable`, which captured nothing, and stopped
+  on its first leaf in make signoff 5. The per-leaf table of the
+  metal-only slice (0.6 to 4.9 fF added, arrivals 0.2 to 8.8 ps later) was
+  made by the script given in `runs/make_signoff_5.rst` on that run's
+  databases.
+- Both revised tops' `frozen`, a `tool:` row each (see above), tried again
+  with sign-off 1.6d in make signoff 5; it still stops.
+- The release bars of release 1.2 ran after make signoff 5, one level at a time; see `runs/release_4.rst` for the levels that ran and those that did not.
 - The statistics partition's hold is +7.7 ps in its sign-off, under the
   10 ps that the flow keeps in hand for flat timing; it has no timing ECO.
   It passes, and flat hold inside the levels reads +10.1 ps.
+- The top's worst setup, +26.4 ps, is on `res_tready` into the result
+  registers, whose paths carry hold delay cells from the flow's 30 ps hold
+  margin at the top.
 - Surviving mutants, each with the reason found by running it (the
-  revised top's 12, 32, 104 and 107 are the base top's four below); make
-  signoff 4 gave the same survivors as release 1.0:
+  revised tops' 12, 32, 104 and 107 are the base top's four below):
   - top 12 and 102: a hold path through the register's own output whose
     flips cancel over the even spacing of an antenna's records, and a
     beat index that is only corrupted at a pass start that resets it. Only
@@ -179,7 +178,7 @@ Open (each with its figure in `signoff/pending` where the command judges it):
   - stats 16 survives in sign-off, whose bench budget cannot hold 255
     passes, and is caught by `make check-pass-count`.
   - At a release only the main benches count, so top 104 survives there
-    too; the bars still pass.
+    too.
 - Note on the limits: the locked cell limits are twice the requirements'
   estimates, and synthesis may hold 1.5 times that, so a level up to three
   times its estimate would pass. Nothing fails under them, so it is not a
@@ -198,21 +197,22 @@ are installed and are never copied into the repository.
 
 ```sh
 make ci           # the test command: what CI (.ci/run) calls
-make -j3 -k signoff  # every level and both revisions from a clean checkout to GDS, sign-off and the own checks
+make -j3 -k signoff  # every level and the three revisions from a clean checkout to GDS, sign-off and the own checks
 make eco LEVEL=ahm_top_eco ABSTRACT_FROM=final   # the clipping revision, from the base's routed databases
-make checks-eco   # spares, scan shift, reset and flat timing of the clipping revision
+make checks-eco   # spares, scan shift, reset and flat timing of the all-layer clipping revision
+make checks-metal # the same of the metal-only revision, with its GDS layers against the base
 make check-spares # the spare groups of every level's final layout
-make handoff      # hand-off views of both revisions, read back, with manifests
+make handoff      # hand-off views of the three revisions, read back, with manifests
 make timing-reports  # every level's final timing as sign-off takes it
 ```
 
-`make -j3 -k signoff` took 2 h 15 min in make signoff 4 (a clean checkout
-of commit 9d6a7fc) on a 15-core machine with 47 GB of memory, the hand-off
-and the flow's timing reports included, with release runs beside it. The
-layouts of all five levels are built in the first 13 minutes, and the
-rest is sign-off: the partitions side by side (16 to 26 minutes each), then
-the two tops one after the other (40 and 38 minutes, `drc` most of it), and
-the own checks and the hand-off (25 minutes). make signoff 3 took 4 h 35 min for release 1.0.
+`make -j3 -k signoff` took 2 h 57 min in make signoff 5 (a clean checkout
+of commit 5377557) on a 15-core machine with 47 GB of memory, the hand-off
+and the flow's timing reports included. The layouts of all seven levels
+are built in the first 40 minutes or so, the metal-only slice's spare
+picks taking about 5 of them, and the rest is sign-off: the partitions
+side by side (20 to 35 minutes each), then the three tops one after the
+other (about 40 minutes each), and the own checks and the hand-off.
 It needs the `signoff` command, OpenROAD, KLayout, Verilator, the tools of
 `tools/README.rst`, the ASAP7 kit where it is installed, and about 20 GB
 under `build/`. After a change that moves the figures, add
