@@ -71,18 +71,19 @@ Sign-off
 ==================== ============== ====== ========== ========= ======== =========
 level                verdict        checks setup, SS  hold, FF  IR drop  release
 ==================== ============== ====== ========== ========= ======== =========
-``ahm_slice``        SIGNOFF PASS   28     +26.7 ps   +10.1 ps  0.531%   pending
-``ahm_stats``        SIGNOFF PASS   28     +40.8 ps   +7.7 ps   1.056%   pending
-``ahm_top``          SIGNOFF PASS   30     +26.4 ps   +12.8 ps  0.631%   pending
-``ahm_slice_eco``    SIGNOFF PASS   29     +26.7 ps   +10.1 ps  0.531%   pending
-``ahm_top_eco``      SIGNOFF OPEN   30     +26.4 ps   +12.8 ps  0.631%   pending
-``ahm_slice_metal``  SIGNOFF PASS   29     +18.6 ps   +9.0 ps   0.531%   pending
-``ahm_top_metal``    SIGNOFF OPEN   30     +26.4 ps   +12.8 ps  0.631%   pending
+``ahm_slice``        SIGNOFF PASS   28     +26.7 ps   +10.1 ps  0.531%   PASS (29)
+``ahm_stats``        SIGNOFF PASS   28     +40.8 ps   +7.7 ps   1.056%   PASS (29)
+``ahm_top``          SIGNOFF PASS   30     +26.4 ps   +12.8 ps  0.631%   PASS (31)
+``ahm_slice_eco``    SIGNOFF PASS   29     +26.7 ps   +10.1 ps  0.531%   PASS (30)
+``ahm_top_eco``      SIGNOFF OPEN   30     +26.4 ps   +12.8 ps  0.631%   not run
+``ahm_slice_metal``  SIGNOFF PASS   29     +18.6 ps   +9.0 ps   0.531%   PASS (30)
+``ahm_top_metal``    SIGNOFF OPEN   30     +26.4 ps   +12.8 ps  0.631%   not run
 ==================== ============== ====== ========== ========= ======== =========
 
 The sign-offs are make signoff 5's, with ``--record``; the release column
-gives ``signoff run --release`` on that run's databases
-(``runs/release_4.rst``). ``make checks`` and ``make checks-eco`` passed in
+gives ``signoff run --release`` on that run's databases, one level at a
+time (``runs/release_4.rst``); it was not run at the two revised tops,
+whose ``frozen`` row fails a release. ``make checks`` and ``make checks-eco`` passed in
 the run. ``make checks-metal`` failed on two checks: flat timing of
 ``ahm_top_metal`` misses setup at SS by 7.0 ps on the slice's clear of the
 clip count, and the clock leaves report stopped on a capture of OpenSTA's

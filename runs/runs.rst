@@ -82,4 +82,5 @@ top_eco 6         whole, OPEN     +26.4  0      +12.8  as ahm_top        0      
 top_metal 1       whole, OPEN     +26.4  0      +12.8  as ahm_top        0       161,049    ``make_signoff_5.rst``
 flat top_metal 1  flat timing     -7.0   -7.0   +9.0   as ahm_top        0       161,049    ``make_signoff_5.rst``
 handoff 5         hand-off views  +26.4  0      +12.8  1 gcell edge      0       161,049    ``make_signoff_5.rst``
+release 4         release bars    +26.4  0      +12.8  as ahm_top        0       161,049    ``release_4.rst``
 ================= =============== ====== ====== ====== ================= ======= ========== =============================

@@ -57,7 +57,7 @@ through `eco/clip.patch`.
   misses setup at SS by 7.0 ps inside `u_slice0`, on the clear of the clip
   count, and `make check-clock-leaves` stopped on its own reading of
   OpenSTA's reports. Its other checks passed.
-- The release bars: `signoff run --release` runs on make signoff 5's databases, one level at a time, after the run; what they gave is in `runs/release_4.rst` and `doc/release.rst`.
+- The release bars (`signoff run --release`, `record` compared) pass at `ahm_slice_metal` (30 checks), `ahm_top` (31), `ahm_stats` (29), `ahm_slice` (29) and `ahm_slice_eco` (30), on make signoff 5's databases; they were not run at the two revised tops, whose `frozen` row fails a release (`runs/release_4.rst`).
 
 ## Releases
 
@@ -153,7 +153,7 @@ Open (each with its figure in `signoff/pending` where the command judges it):
   databases.
 - Both revised tops' `frozen`, a `tool:` row each (see above), tried again
   with sign-off 1.6d in make signoff 5; it still stops.
-- The release bars of release 1.2 ran after make signoff 5, one level at a time; see `runs/release_4.rst` for the levels that ran and those that did not.
+- `signoff run --release` at `ahm_top_eco` and `ahm_top_metal` was not run for release 1.2 (their `frozen` row fails it).
 - The statistics partition's hold is +7.7 ps in its sign-off, under the
   10 ps that the flow keeps in hand for flat timing; it has no timing ECO.
   It passes, and flat hold inside the levels reads +10.1 ps.
