@@ -5,10 +5,15 @@ Reads the TSV that scripts/clock_leaves.tcl writes for each layout and
 prints, for every leaf net whose sinks differ, the sinks before and after,
 the net's capacitance before and after, and the change of the slow corner's
 clock arrival at the sinks that both layouts share (least and most). Fails on
-a line it cannot read, or when no leaf differs.
+a line it cannot read, when no leaf differs, and when a leaf is past the bounds
+below.
 """
 
 import sys
+
+# Bounds of the ECO notes for a leaf that gains sinks
+ADDED_FF = 10.0
+SHIFT_PS = 15.0
 
 
 def read(path):
@@ -48,6 +53,8 @@ def main():
                      min(changes) if changes else 0.0, max(changes) if changes else 0.0))
     if not rows:
         sys.exit("clock_leaves: no leaf gains or loses a sink")
+    past = [row[0] for row in rows
+            if row[4] - row[3] > ADDED_FF or max(abs(row[5]), abs(row[6])) > SHIFT_PS]
     rule = "=" * 22 + " " + " ".join(["=" * 7] * 6)
     print(rule)
     print(f"{'leaf':<22} {'sinks':>7} {'after':>7} {'C fF':>7} {'after':>7} {'dt min':>7} {'dt max':>7}")
@@ -56,6 +63,12 @@ def main():
         print(f"{leaf:<22} {sinks_before:>7} {sinks_after:>7} {cap_before:>7.2f} {cap_after:>7.2f} "
               f"{low:>+7.1f} {high:>+7.1f}")
     print(rule)
+    print()
+    if past:
+        print(f"FAIL clock leaves: {', '.join(past)} past {ADDED_FF:g} fF added or {SHIFT_PS:g} ps of arrival change")
+        sys.exit(1)
+    print(f"PASS clock leaves: {len(rows)} leaves change, each within {ADDED_FF:g} fF added and "
+          f"{SHIFT_PS:g} ps of arrival change")
 
 
 if __name__ == "__main__":
