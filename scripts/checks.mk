@@ -164,13 +164,16 @@ FLAT_PARTITIONS ?= ahm_slice ahm_slice ahm_stats ahm_stats
 check-flat-timing:
 	@mkdir -p $(CHECKS)/flat
 	@status=0; \
+	rm -f $(CHECKS)/flat/$(FLAT_TOP)/*/*/boundary.tsv; \
 	for mode in func shift; do for corner in SS FF; do \
 		log=$(CHECKS)/flat/$(FLAT_TOP)_$${mode}_$$corner.log; \
 		SIGNOFF_OUT=$(SIGNOFF_OUT) FLAT_TOP=$(FLAT_TOP) FLAT_MODULE=$(FLAT_MODULE) \
 			FLAT_PARTITIONS="$(FLAT_PARTITIONS)" FLAT_REPORTS=$(CHECKS)/flat/$(FLAT_TOP) MODE=$$mode CORNER=$$corner \
 			timeout $(CHECK_TIMEOUT) sta -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
-		grep -E '^(PASS|FAIL)|^Error|flat_timing:' $$log || { echo "flat timing: no result in $$log"; status=1; }; \
+		grep -E '^(PASS|FAIL)|^Error|flat_timing:|boundary_budgets:' $$log || { echo "flat timing: no result in $$log"; status=1; }; \
 	done; done; \
+	python3 scripts/boundary_budgets.py $(FLAT_TOP) $(CHECKS)/flat/$(FLAT_TOP) \
+		--out $(CHECKS)/flat/$(FLAT_TOP)/boundary.rst || status=1; \
 	exit $$status
 
 # Layer by layer XOR of two GDS files of one level. A metal-only revision

@@ -222,6 +222,9 @@ if {[llength $loaded] || $partial > 0} {
         see $report_dir/annotation.rpt"
 }
 
+# Partition pins against their budgets, judged by boundary_budgets.py
+source scripts/boundary_budgets.tcl
+
 if {$failed} {
     puts "FAIL flat timing of $top, $mode at $corner: $failed checks fail"
     exit 1
