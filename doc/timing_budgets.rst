@@ -59,15 +59,128 @@ output delay                                                    150
 So a partition keeps 943 - 28 - 150 = 765 ps for the path between its port
 and its first or last register, which is far more than an input register
 beside the edge needs. The same 150 ps hold for every port of the slice and
-of the statistics partition, scan ports included.
+of the statistics partition, scan ports included, and the partitions' layouts
+were built against them.
+
+The top's layout did not keep to that assumption, and the budgets of many
+ports are restated from it below.
 
 The hold side is set to 0 ps in both directions. At the fast corner the
 top's register switches about 40 ps after its clock at the earliest, which is more
 than the 30 ps of skew that we allow, so data never reaches a partition
 input before the mean clock edge. The partition's outputs likewise come from
-registers. The top's clock tree must keep its registers beside a partition
-within those 30 ps of the partition's mean clock arrival, as the abstracts
-report it.
+registers. The top's clock tree was to keep its registers beside a partition
+within those 30 ps of the partition's mean clock arrival. Measured, the
+skew lies between -85 and +3 ps (see below).
+
+Budgets restated from the top's layout
+--------------------------------------
+
+Flat timing of the top measures every partition pin (``make checks``, the
+boundary table in ``build/checks/flat/TOP/boundary.rst``). It counts each
+figure as the partition's constraints do: for an input, the latest arrival at
+the leaf pin that drives the partition's pin, less the partition's mean late
+clock arrival at its own registers; for an output, the period plus the mean
+early clock arrival, less the setup uncertainty and the earliest required time
+at the leaf pins outside. On the layouts of release 1.2, 71 buses of the five
+partition instances were past 150 ps in ``func``, and three in ``shift``. No
+hold figure was below 0 ps.
+
+The top's registers for these ports do not stand beside the partitions.
+``scripts/boundary_causes.tcl`` traces the worst pin of each bus to its
+register:
+
+* The transport registers of all four slices sit together in the north strip
+  over ``u_slice0``, near the lane ports. ``u_slice2`` and ``u_slice3`` are
+  reached over 280 to 540 um and three to five buffers (370 to 443 ps).
+* The readback and request pipes sit in the south strip under ``u_slice1`` and
+  ``u_slice2``, midway between the slices and ``u_stats``, so both hops of a
+  pipe are 130 to 570 um long with up to six buffers (up to 490 ps at
+  ``u_stats``).
+* The swap pipe that feeds ``u_stats``'s configuration sits over ``u_slice2``,
+  330 to 400 um from it (up to 449 ps).
+* The reset register of ``u_slice0`` sits over ``u_slice1``, 213 um from the
+  pin, behind an inverter and two buffers (164 ps). The reset of ``u_slice2``
+  has its register beside the pin, but a hold buffer adds 92 ps (174 ps).
+* Scan chains join the partitions pin to pin, with no register or lockup latch
+  of the top between, so a slice's ``scan_in`` sees the neighbour's whole
+  clock-to-output path (up to 534 ps). The scan outputs of ``u_stats`` end on
+  the top's lockup latches, which open on the falling edge, so the top times
+  them against half a period (403 ps in ``func``, 4,932 ps in ``shift``).
+* The clock skew between these registers and the partitions' means lies
+  between -85 and +3 ps. It helps the inputs and costs the outputs up to 49 ps
+  (``u_slice0/rb_data``), past the 30 ps that the derivation allowed.
+
+The base layouts are kept, so each bus past its budget takes the largest
+figure over the four slices (or ``u_stats``) and the three revisions of the
+top, plus 10 ps, rounded up to 10 ps. The 10 ps cover small changes in the
+top's extraction; the driving cell's delay, which sign-off adds after the
+budget, is further margin. The budgets stand in
+``constraints/LEVEL.MODE.restated.sdc``, which sign-off reads after the
+layout's constraints for every revision of the partition, and in the
+``[[timing.port]]`` entries of its configuration. The layouts themselves
+are still built against 150 ps.
+
+============================ ============ ======= ========
+bus (slice)                  direction    mode    ps
+============================ ============ ======= ========
+``cfg_subband_width``        input        func    180
+``lane_antenna``             input        func    440
+``lane_beat``                input        func    170
+``lane_clip``                input        func    450
+``lane_i``                   input        func    450
+``lane_null``                input        func    390
+``lane_q``                   input        func    460
+``lane_ref``                 input        func    230
+``lane_slot_end``            input        func    170
+``lane_valid``               input        func    430
+``rb_req``                   input        func    190
+``rst_n``                    input        func    190
+``scan_in``                  input        func    550
+``scan_in``                  input        shift   3,240
+``rb_data``                  output       func    420
+``rb_epoch``                 output       func    360
+``rb_last``, ``rb_valid``    output       func    290
+``scan_out``                 output       func    390
+``stat_drop_count``          output       func    340
+``stat_hazard_count``        output       func    330
+``stat_ready``               output       func    320
+============================ ============ ======= ========
+
+============================ ============ ======= ========
+bus (statistics partition)   direction    mode    ps
+============================ ============ ======= ========
+``cfg_metric_mask``          input        func    430
+``cfg_outlier_floor``        input        func    420
+``cfg_outlier_mult``         input        func    460
+``cfg_swap``                 input        func    370
+``cfg_swap_epoch``           input        func    430
+``rb0_data``                 input        func    490
+``rb0_epoch``                input        func    450
+``rb0_last``                 input        func    400
+``rb0_valid``                input        func    390
+``rb1_data``                 input        func    510
+``rb1_epoch``                input        func    320
+``rb1_last``                 input        func    380
+``rb1_valid``                input        func    360
+``rb2_data``                 input        func    430
+``rb2_epoch``                input        func    320
+``rb2_last``                 input        func    290
+``rb2_valid``                input        func    280
+``rb3_data``                 input        func    340
+``scan_in``                  input        func    380
+``rb_req``                   output       func    340
+``rb_req_epoch``             output       func    310
+``res_tvalid``               output       func    230
+``scan_out``                 output       func    420
+``scan_out``                 output       shift   4,950
+============================ ============ ======= ========
+
+With these budgets the slice's setup slack at SS stays +26.7 ps and the
+statistics partition's +40.8 ps on the release 1.2 layouts (sign-off's timing
+checks alone), since the paths from these ports to the partitions' first
+registers are short. A later top must keep its registers within these
+budgets, or shorten them where it can.
 
 Crossings and asynchronous inputs
 ---------------------------------
@@ -103,6 +216,7 @@ so that the shift paths get their hold repair, and so every scan port is
 constrained in ``func`` too. The top's ``scan_in[6:0]`` and ``scan_out[6:0]``
 get 280 ps (30% of the period, as in ``shift``), and ``scan_in[7]`` and
 ``scan_out[7]`` 3 ns of ``ring_clk``. So the top's stitching must end each
-chain of ``clk`` flops near its scan output. The partitions' scan ports keep
-their 150 ps in ``func``, because the lockup latches that join the chains at
-the top time them as ordinary paths.
+chain of ``clk`` flops near its scan output. The partitions' scan ports were given
+150 ps in ``func`` on the assumption that lockup latches of the top join the
+chains. The chains join pin to pin instead, and the restated budgets below
+count that.

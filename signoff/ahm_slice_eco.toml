@@ -30,14 +30,126 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# budgets restated from the top's layout, in the timing budgets document
+[[timing.port]]
+name = "cfg_subband_width*"
+modes = ["func"]
+input_ns = [0.0, 0.180]
+
+[[timing.port]]
+name = "lane_antenna*"
+modes = ["func"]
+input_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = "lane_beat"
+modes = ["func"]
+input_ns = [0.0, 0.170]
+
+[[timing.port]]
+name = "lane_clip*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "lane_i*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "lane_null*"
+modes = ["func"]
+input_ns = [0.0, 0.390]
+
+[[timing.port]]
+name = "lane_q*"
+modes = ["func"]
+input_ns = [0.0, 0.460]
+
+[[timing.port]]
+name = "lane_ref*"
+modes = ["func"]
+input_ns = [0.0, 0.230]
+
+[[timing.port]]
+name = "lane_slot_end"
+modes = ["func"]
+input_ns = [0.0, 0.170]
+
+[[timing.port]]
+name = "lane_valid*"
+modes = ["func"]
+input_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = "rb_data*"
+modes = ["func"]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "rb_epoch*"
+modes = ["func"]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "rb_last"
+modes = ["func"]
+output_ns = [0.0, 0.290]
+
+[[timing.port]]
+name = "rb_req"
+modes = ["func"]
+input_ns = [0.0, 0.190]
+
+[[timing.port]]
+name = "rb_valid"
+modes = ["func"]
+output_ns = [0.0, 0.290]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.190]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.390]
+
+[[timing.port]]
+name = "stat_drop_count*"
+modes = ["func"]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = "stat_hazard_count*"
+modes = ["func"]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "stat_ready"
+modes = ["func"]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.240]
+
+
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/ahm_slice.func.sdc"]
+sdc = ["constraints/ahm_slice.func.sdc", "constraints/ahm_slice.func.restated.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ahm_slice.shift.sdc"]
+sdc = ["constraints/ahm_slice.shift.sdc", "constraints/ahm_slice.shift.restated.sdc"]
 
 # own bench of the slice at its ports
 [[extra_bench]]

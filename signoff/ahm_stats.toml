@@ -30,14 +30,136 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# budgets restated from the top's layout, in the timing budgets document
+[[timing.port]]
+name = "cfg_metric_mask*"
+modes = ["func"]
+input_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = "cfg_outlier_floor*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "cfg_outlier_mult*"
+modes = ["func"]
+input_ns = [0.0, 0.460]
+
+[[timing.port]]
+name = "cfg_swap"
+modes = ["func"]
+input_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "cfg_swap_epoch*"
+modes = ["func"]
+input_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = "rb0_data*"
+modes = ["func"]
+input_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = "rb0_epoch*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "rb0_last*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "rb0_valid*"
+modes = ["func"]
+input_ns = [0.0, 0.390]
+
+[[timing.port]]
+name = "rb1_data*"
+modes = ["func"]
+input_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = "rb1_epoch*"
+modes = ["func"]
+input_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "rb1_last*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "rb1_valid*"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "rb2_data*"
+modes = ["func"]
+input_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = "rb2_epoch*"
+modes = ["func"]
+input_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "rb2_last*"
+modes = ["func"]
+input_ns = [0.0, 0.290]
+
+[[timing.port]]
+name = "rb2_valid*"
+modes = ["func"]
+input_ns = [0.0, 0.280]
+
+[[timing.port]]
+name = "rb3_data*"
+modes = ["func"]
+input_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = "rb_req"
+modes = ["func"]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = "rb_req_epoch*"
+modes = ["func"]
+output_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = "res_tvalid"
+modes = ["func"]
+output_ns = [0.0, 0.230]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.950]
+
+
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/ahm_stats.func.sdc"]
+sdc = ["constraints/ahm_stats.func.sdc", "constraints/ahm_stats.func.restated.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ahm_stats.shift.sdc"]
+sdc = ["constraints/ahm_stats.shift.sdc", "constraints/ahm_stats.shift.restated.sdc"]
 
 # the partition alone, driven from its own ports
 [[extra_bench]]
