@@ -130,7 +130,7 @@ route:
 	@$(MAKE) --no-print-directory eco LEVEL=$(ECO_BASE) THREADS=$(THREADS) ABSTRACT_FROM=$(ABSTRACT_FROM)
 	@$(MAKE) --no-print-directory synth LEVEL=$(METAL_ECO_FROM) THREADS=$(THREADS)
 	$(call stage,route,build/$(ECO_BASE)/final.odb build/$(ECO_BASE)/scan_chains.txt build/$(METAL_ECO_FROM)/synth.v \
-		$(LIB_COMMON) $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/eco_netlist.tcl $(FLOW_LIB)/metal_eco.tcl $(FLOW)/metal_eco.tcl \
+		$(SDC_FUNC) $(SDC_RESTATED) $(LIB_COMMON) $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/eco_netlist.tcl $(FLOW_LIB)/metal_eco.tcl $(FLOW)/metal_eco.tcl \
 		scripts/spare_assign.py, \
 		ECO_BASE_BUILD=build/$(ECO_BASE) ECO_SYNTH=build/$(METAL_ECO_FROM)/synth.v $(PNR) $(FLOW_LIB)/metal_eco.tcl)
 else

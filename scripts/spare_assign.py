@@ -14,8 +14,12 @@ Input lines (distances in um, times in ps):
     register NAME DATA OUTPUT GROUPS
     source SIGNAL X Y ARRIVAL KIND       a signal of the base: its driver, the
                                          time at the driver's input and its kind
+    choice SIGNAL PIN X Y ARRIVAL        a pin of a base net that can carry
+                                         SIGNAL, where a new load would join it,
+                                         and the time there
     sink SIGNAL X Y                      a fixed load of a signal
-Output lines: assign NAME SPARE, then a line with the estimate.
+    fix NAME SPARE                       a gate or register already placed
+Output lines: assign NAME SPARE, pick SIGNAL PIN, then a line with the estimate.
 """
 
 import math
@@ -30,6 +34,9 @@ import sys
 INTRINSIC = {"inv": 5, "buf": 20, "nand2": 9, "nor2": 6, "aoi21": 0, "oai22": 10, "xor2": 25, "sdf": 96}
 SLOPE = {"inv": 5.5, "buf": 3, "nand2": 6, "nor2": 4.7, "aoi21": 5, "oai22": 6, "xor2": 3, "sdf": 6.4}
 EDGE = {"inv": 16.5, "buf": 7, "nand2": 17, "nor2": 12, "aoi21": 25, "oai22": 25, "xor2": 8, "sdf": 15}
+# A branch of a base net from beside one of its pins, which a buffer of x4
+# or more drives
+INTRINSIC["net"], SLOPE["net"], EDGE["net"] = 0, 1.5, 4
 SLEW_SHARE = 0.4
 WIRE_FF_PER_UM = 0.26
 PIN_FF = 0.6
@@ -48,7 +55,11 @@ _anneal = None
 
 
 def _run_anneal(seed):
-    return _anneal(seed)
+    # A worker that exits would leave the pool waiting for it forever
+    try:
+        return _anneal(seed)
+    except SystemExit as stop:
+        raise RuntimeError(str(stop)) from None
 
 
 def fail(message):
@@ -56,7 +67,7 @@ def fail(message):
 
 
 def read(path):
-    spares, gates, registers, sources, sinks = {}, [], [], {}, {}
+    spares, gates, registers, sources, sinks, choices, fixed = {}, [], [], {}, {}, {}, {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -77,19 +88,28 @@ def read(path):
                     if fields[5] not in INTRINSIC:
                         raise ValueError(fields[5])
                     sources[fields[1]] = (float(fields[2]), float(fields[3]), float(fields[4]), fields[5])
+                elif kind == "choice":
+                    choices.setdefault(fields[1], []).append(
+                        (fields[2], float(fields[3]), float(fields[4]), float(fields[5]), "net"))
+                elif kind == "fix":
+                    fixed[fields[1]] = fields[2]
                 elif kind == "sink":
                     sinks.setdefault(fields[1], []).append((float(fields[2]), float(fields[3])))
                 else:
                     raise ValueError(kind)
             except (ValueError, IndexError):
                 fail(f"{path} line {number} cannot be read: {line.strip()}")
-    return spares, gates, registers, sources, sinks
+    return spares, gates, registers, sources, sinks, choices, fixed
 
 
 def main():
     if len(sys.argv) != 3:
         fail("usage: spare_assign.py PROBLEM ASSIGNMENT")
-    spares, gates, registers, sources, sinks = read(sys.argv[1])
+    spares, gates, registers, sources, sinks, choices, fixed = read(sys.argv[1])
+    for signal in choices:
+        if signal in sources:
+            fail(f"{signal} is both a source and a choice")
+    chosen = sorted(choices)
     if not gates and not registers:
         fail("no gates and no registers")
 
@@ -103,16 +123,16 @@ def main():
     loads = {}
     for index, (_, _, _, inputs) in enumerate(items):
         for signal in inputs:
-            if signal not in driver and signal not in sources:
+            if signal not in driver and signal not in sources and signal not in choices:
                 fail(f"{items[index][0]} reads {signal}, which nothing drives")
             loads.setdefault(signal, []).append(index)
     data_of = {}
     for index, (name, data, output, _) in enumerate(registers):
-        if data not in driver and data not in sources:
+        if data not in driver and data not in sources and data not in choices:
             fail(f"register {name} reads {data}, which nothing drives")
         data_of.setdefault(data, []).append(index)
     for signal in sinks:
-        if signal not in driver and signal not in sources:
+        if signal not in driver and signal not in sources and signal not in choices:
             fail(f"a fixed load reads {signal}, which nothing drives")
 
     # Candidates of each item
@@ -120,16 +140,37 @@ def main():
     for name, kind, groups, _ in items:
         names = sorted(spare for spare, (spare_kind, group, _, _) in spares.items()
                        if spare_kind == kind and (groups is None or group in groups))
+        if name in fixed:
+            if fixed[name] not in names:
+                fail(f"{name} is fixed on {fixed[name]}, which is no free {kind} spare of its groups")
+            names = [fixed[name]]
         if not names:
             fail(f"no free {kind} spare for {name}")
         candidates.append(names)
+
+    # A signal with several base pins is one more item, whose candidates are
+    # those pins; any number of signals may share a pin
+    picked = {}
+    choice_table = {}
+    for signal in chosen:
+        picked[signal] = len(candidates)
+        names = []
+        for net, x, y, time, kind in choices[signal]:
+            choice_table[f"{signal}|{net}"] = (x, y, time, kind)
+            names.append(f"{signal}|{net}")
+        candidates.append(sorted(names))
+
+    def base_source(signal, place):
+        if signal in picked:
+            return choice_table[place[picked[signal]]]
+        return sources[signal]
 
     def signal_arrival_and_load(signal, place, arrival):
         points = []
         if signal in driver:
             points.append(spares[place[driver[signal]]][2:4])
         else:
-            points.append(sources[signal][0:2])
+            points.append(base_source(signal, place)[0:2])
         pins = 0
         for index in loads.get(signal, []):
             points.append(spares[place[index]][2:4])
@@ -152,7 +193,8 @@ def main():
         slew = {}
         wire = 0.0
         # register outputs start the paths, base signals arrive when given
-        for signal, (_, _, time, kind) in sources.items():
+        for signal in list(sources) + chosen:
+            _, _, time, kind = base_source(signal, place)
             load, length = signal_arrival_and_load(signal, place, arrival)
             wire += length
             arrival[signal] = time + INTRINSIC[kind] + SLOPE[kind] * load
@@ -199,19 +241,21 @@ def main():
     def anneal(seed):
         random.seed(seed)
         taken = {}
-        place = []
-        for index, names in enumerate(candidates):
-            free = [name for name in names if name not in taken]
+        place = [None] * len(candidates)
+        # Fixed items first, so that no other item takes their spare
+        for index in sorted(range(len(candidates)), key=lambda index: items[index][0] not in fixed
+                            if index < len(items) else True):
+            free = [name for name in candidates[index] if name not in taken]
             if not free:
-                fail(f"too few {items[index][1]} spares for the change")
-            place.append(random.choice(free))
-            taken[place[-1]] = index
+                fail(f"too few {items[index][1] if index < len(items) else 'base'} spares for the change")
+            place[index] = random.choice(free)
+            taken[place[index]] = index
         cost, _, _ = evaluate(place)
         temperature = START_TEMPERATURE
         cooling = math.exp(math.log(0.5 / temperature) / STEPS)
         best = (cost, list(place))
         for _ in range(STEPS):
-            index = random.randrange(len(items))
+            index = random.randrange(len(candidates))
             choice = random.choice(candidates[index])
             undone = move(place, taken, index, choice)
             if undone is None:
@@ -231,7 +275,7 @@ def main():
         improved = True
         while improved:
             improved = False
-            for index in range(len(items)):
+            for index in range(len(candidates)):
                 taken = {spare: item for item, spare in enumerate(place)}
                 for choice in candidates[index]:
                     undone = move(place, taken, index, choice)
@@ -250,16 +294,21 @@ def main():
     global _anneal
     _anneal = anneal
     processes = int(os.environ.get("THREADS", "8"))
-    with multiprocessing.get_context("fork").Pool(processes) as pool:
-        results = pool.map(_run_anneal, SEEDS)
+    try:
+        with multiprocessing.get_context("fork").Pool(processes) as pool:
+            results = pool.map(_run_anneal, SEEDS)
+    except RuntimeError as error:
+        fail(str(error).removeprefix("spare_assign: "))
     best = min(zip(results, SEEDS), key=lambda entry: (entry[0][0], entry[1]))[0]
     place = best[1]
     cost, worst, wire = evaluate(place)
     with open(sys.argv[2], "w") as out:
         for index, (name, _, _, _) in enumerate(items):
             out.write(f"assign {name} {place[index]}\n")
+        for signal in chosen:
+            out.write(f"pick {signal} {place[picked[signal]].split('|', 1)[1]}\n")
         out.write(f"# estimate: latest arrival {worst:.0f} ps, wire {wire:.0f} um\n")
-    print(f"spare_assign: {len(items)} spares chosen, latest arrival {worst:.0f} ps (estimate), wire {wire:.0f} um")
+    print(f"spare_assign: {len(items)} spares and {len(chosen)} base nets chosen, latest arrival {worst:.0f} ps (estimate), wire {wire:.0f} um")
 
 
 if __name__ == "__main__":

@@ -77,9 +77,39 @@ for {set bank 0} {$bank < 4} {incr bank} {
     dict set signals clip_n_$bank [[$flop findITerm QN] getNet]
 }
 
-# The slice's reset, from its port through buffers: the net of true polarity
-# with a load nearest the status counters
-proc reset_net {port point} {
+# The slice's reset, from its port through buffers: every net of true
+# polarity that reaches a register
+proc reset_nets {port} {
+    set found {}
+    set frontier [list [list [[$::block findBTerm $port] getNet] 1]]
+    while {[llength $frontier]} {
+        lassign [lindex $frontier 0] net polarity
+        set frontier [lrange $frontier 1 end]
+        set loaded 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                set output [[output_iterm $inst] getNet]
+                if {$output ne "NULL"} {
+                    lappend frontier [list $output [expr {[string match INV* $master] ? !$polarity : $polarity}]]
+                }
+            } elseif {![string match spare_* [$inst getName]]} {
+                set loaded 1
+            }
+        }
+        if {$polarity && $loaded && [output_iterm_of_net $net] ne "NULL"} {
+            lappend found $net
+        }
+    }
+    if {![llength $found]} {
+        error "metal eco: no reset net from $port"
+    }
+    return $found
+}
+# The reset net of true polarity with a load nearest the status counters
+proc nearest_reset_net {port point} {
     set best NULL
     set best_distance 0
     set frontier [list [list [[$::block findBTerm $port] getNet] 1]]
@@ -110,21 +140,34 @@ proc reset_net {port point} {
     }
     return $best
 }
-dict set signals reset [reset_net rst_n $register_point]
+
+set reset_nets [reset_nets rst_n]
+puts "metal eco: [llength $reset_nets] reset nets can feed the clear"
 
 # Clip count and its registered sum
 # Spare flops have QN alone, so the logic runs on inverted register
-# outputs. The reset's inverse reaches the count's bits through two
-# buffers, since one x1 inverter cannot drive all eleven registers' gates. Bits 0 to 2 add with a ripple carry, and the carries into bits 4
+# outputs. Bits 0 to 2 add with a ripple carry, and the carries into bits 4
 # to 8 come from the carry into bit 3 and ANDs of the count's bits 3 to 7,
 # so that no path crosses more than eight spare gates. The clear and the
 # saturation come last, in one AOI21 per bit where the sum's inverse is at
 # hand. The saturation's inverse comes from three NAND2 gates, each beside
 # a few of the registers, since these stand in six groups.
+#
+# The clear's inverse comes from three NAND2 gates with their inputs joined,
+# one for the increment and one for each half of the count, and each takes
+# the reset from whichever pin of the slice's reset tree the spare choice
+# finds beside it. One inverter on the port buffer's net put three groups
+# and about 510 ps between the reset and the count. The status groups'
+# inverters all go to the count, so NAND2 gates stand in. A BUFx2 behind
+# each half's gate drives its four clear pins, which lie up to 100 um apart
+# and broke the slew limit from an x1 gate.
+set metal_choices [dict create reset_increment $reset_nets reset_low $reset_nets reset_high $reset_nets]
 set metal_gates {
-    {reset_n        inv   {A reset}}
-    {reset_n_low    buf   {A reset_n}}
-    {reset_n_high   buf   {A reset_n}}
+    {reset_n        nand2 {A reset_increment B reset_increment}}
+    {reset_low_n    nand2 {A reset_low B reset_low}}
+    {reset_n_low    buf   {A reset_low_n}}
+    {reset_high_n   nand2 {A reset_high B reset_high}}
+    {reset_n_high   buf   {A reset_high_n}}
     {pop_a          xor2  {A clip_copy_0 B clip_copy_1}}
     {pop_c          xor2  {A clip_copy_2 B clip_copy_3}}
     {pop_b          nor2  {A clip_copy_0 B clip_copy_1}}
@@ -196,11 +239,41 @@ foreach gate $metal_gates {
 }
 set metal_gates $status_gates
 
+# First pass of the choice
+# The first metal-only layout met timing inside the slice but ran its clear
+# from the port buffer's net through an inverter, a buffer and three spare
+# groups. Its choice is repeated exactly, with that clear and the reset at
+# the 150 ps it then counted, so that the count's picks stay. The clear's
+# gates are then picked again around them, each on its own reset tap.
+set first_clear {
+    {reset_n        inv   {A reset}}
+    {reset_n_low    buf   {A reset_n}}
+    {reset_n_high   buf   {A reset_n}}
+}
+# Gates on a reset tap have no place in the first pass
+set metal_first_gates {}
+foreach gate $metal_gates {
+    set index [lsearch -exact -index 0 $first_clear [lindex $gate 0]]
+    if {$index >= 0} {
+        lappend metal_first_gates [concat [lindex $first_clear $index] [list [lindex $gate 3]]]
+        continue
+    }
+    set tapped 0
+    foreach {pin signal} [lindex $gate 2] {
+        if {[dict exists $metal_choices $signal]} {
+            set tapped 1
+        }
+    }
+    if {!$tapped} {
+        lappend metal_first_gates $gate
+    }
+}
+set first_reset [nearest_reset_net rst_n $register_point]
+
 # Arrivals of the base signals at their drivers' inputs (ps after the clock
-# edge at the slow corner): the clip flags' registers, the write enables
-# behind their registers and hold buffers, and the reset behind its input
-# budget
-set metal_arrivals [dict create reset 150]
+# edge at the slow corner): the clip flags' registers, and the write enables
+# behind their registers and hold buffers
+set metal_arrivals [dict create]
 for {set bank 0} {$bank < 4} {incr bank} {
     dict set metal_arrivals clip_n_$bank 0
 }
@@ -247,3 +320,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
     }
 }
 set metal_gates [concat $bank_gates $metal_gates]
+set metal_first_gates [concat $bank_gates $metal_first_gates]
+
+set metal_first_signals [dict merge $signals [dict create reset $first_reset]]
+dict set metal_arrivals reset 150

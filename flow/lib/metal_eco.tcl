@@ -17,6 +17,9 @@ read_views
 read_db $base_build/final.odb
 set ::clock_tree_built 1
 read_constraints
+if {[info exists ::env(SDC_RESTATED)]} {
+    read_sdc $::env(SDC_RESTATED)
+}
 set_propagated_clock [all_clocks]
 routing_layers
 
@@ -119,8 +122,40 @@ proc join_pin {inst pin net} {
     lappend ::touched_nets [$net getName]
 }
 
+# Arrivals at base pins count from the mean clock arrival at the registers,
+# as the port budgets do
+proc base_arrival {iterm} {
+    if {![info exists ::clock_mean]} {
+        estimate_parasitics -placement
+        set ::clock_mean [mean_clock_arrival $::eco_clock_port ss]
+    }
+    expr {[pin_arrival $iterm] - $::clock_mean}
+}
+
+proc pin_arrival {iterm} {
+    set name [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "metal eco: no timing pin for $name"
+    }
+    set latest {}
+    foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_max_$edge]
+        if {[string is double -strict $arrival]} {
+            lappend latest $arrival
+        }
+    }
+    if {![llength $latest]} {
+        error "metal eco: no arrival at $name"
+    }
+    tcl::mathfunc::max {*}$latest
+}
+
 # The change
 source $flow_dir/metal_eco.tcl
+if {![info exists metal_choices]} {
+    set metal_choices [dict create]
+}
 
 # Choice of spares
 # Every gate and register gets a spare of its kind. scripts/spare_assign.py
@@ -136,60 +171,103 @@ proc um_point {inst} {
     list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
 }
 
-set problem [open $build/spares_problem.txt w]
-foreach entry $stock {
-    lassign $entry kind group inst
-    puts $problem "spare [$inst getName] $kind $group [join [um_point $inst]]"
-}
-foreach register $metal_registers {
-    lassign $register name data output groups
-    puts $problem "register $name $data $output [expr {[llength $groups] ? [join $groups ,] : "-"}]"
-}
-foreach gate $metal_gates {
-    lassign $gate output kind pins groups
-    set inputs {}
-    foreach {pin signal} $pins {
-        lappend inputs $signal
+# A pass of the choice writes the problem, runs it and returns each gate's
+# or register's spare and each chosen signal's base net. A new load joins a
+# base net beside one of its pins, so every load pin is a choice.
+proc assign_spares {pass gates signals choices fixed} {
+    global build stock metal_registers metal_arrivals metal_moves dbu block
+    set problem [open $build/spares_$pass.txt w]
+    foreach entry $stock {
+        lassign $entry kind group inst
+        puts $problem "spare [$inst getName] $kind $group [join [um_point $inst]]"
     }
-    puts $problem "gate $output $kind [expr {[llength $groups] ? [join $groups ,] : "-"}] [join $inputs]"
-}
-dict for {signal net} $signals {
-    set driver [output_iterm_of_net $net]
-    if {$driver ne "NULL"} {
-        set point [pin_point $driver]
-    } else {
-        set port [lindex [$net getBTerms] 0]
-        set box [$port getBBox]
-        set point [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    foreach register $metal_registers {
+        lassign $register name data output groups
+        puts $problem "register $name $data $output [expr {[llength $groups] ? [join $groups ,] : "-"}]"
     }
-    set kind nand2
-    if {$driver ne "NULL"} {
-        set master [[[$driver getInst] getMaster] getName]
-        if {[string match SDF* $master] || [string match DFF* $master]} {
-            set kind sdf
-        } elseif {[regexp {^(BUF|HB)} $master]} {
-            set kind buf
-        } elseif {[string match INV* $master]} {
-            set kind inv
+    foreach gate $gates {
+        lassign $gate output kind pins groups
+        set inputs {}
+        foreach {pin signal} $pins {
+            lappend inputs $signal
+        }
+        puts $problem "gate $output $kind [expr {[llength $groups] ? [join $groups ,] : "-"}] [join $inputs]"
+    }
+    dict for {signal net} $signals {
+        set driver [output_iterm_of_net $net]
+        if {$driver ne "NULL"} {
+            set point [pin_point $driver]
+        } else {
+            set port [lindex [$net getBTerms] 0]
+            set box [$port getBBox]
+            set point [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        }
+        set kind nand2
+        if {$driver ne "NULL"} {
+            set master [[[$driver getInst] getMaster] getName]
+            if {[string match SDF* $master] || [string match DFF* $master]} {
+                set kind sdf
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                set kind buf
+            } elseif {[string match INV* $master]} {
+                set kind inv
+            }
+        }
+        puts $problem "source $signal [join $point] [dict get $metal_arrivals $signal] $kind"
+    }
+    dict for {signal nets} $choices {
+        foreach net $nets {
+            set index 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set arrival [base_arrival $iterm]
+                puts $problem [format "choice %s %s@%d %s %.1f" $signal [$net getName] $index \
+                    [join [pin_point $iterm]] $arrival]
+                incr index
+            }
         }
     }
-    puts $problem "source $signal [join $point] [dict get $metal_arrivals $signal] $kind"
+    dict for {name spare} $fixed {
+        puts $problem "fix $name $spare"
+    }
+    foreach move $metal_moves {
+        lassign $move signal inst pin
+        puts $problem "sink $signal [join [pin_point [$inst findITerm $pin]]]"
+    }
+    close $problem
+
+    puts [exec python3 scripts/spare_assign.py $build/spares_$pass.txt $build/spares_${pass}_assigned.txt]
+    set assigned [dict create]
+    set picked [dict create]
+    set channel [open $build/spares_${pass}_assigned.txt]
+    foreach line [split [read $channel] \n] {
+        set fields [split $line " "]
+        if {[lindex $fields 0] eq "assign"} {
+            dict set assigned [lindex $fields 1] [lindex $fields 2]
+        } elseif {[lindex $fields 0] eq "pick"} {
+            dict set picked [lindex $fields 1] [$block findNet [regsub {@\d+$} [lindex $fields 2] {}]]
+            puts "metal eco: [lindex $fields 1] from [lindex $fields 2]"
+        }
+    }
+    close $channel
+    list $assigned $picked
 }
-foreach move $metal_moves {
-    lassign $move signal inst pin
-    puts $problem "sink $signal [join [pin_point [$inst findITerm $pin]]]"
-}
-close $problem
-puts [exec python3 scripts/spare_assign.py $build/spares_problem.txt $build/spares_assigned.txt]
-set assigned [dict create]
-set channel [open $build/spares_assigned.txt]
-foreach line [split [read $channel] \n] {
-    set fields [split $line " "]
-    if {[lindex $fields 0] eq "assign"} {
-        dict set assigned [lindex $fields 1] [lindex $fields 2]
+
+# A level may pick in two passes. The first stands in its own gates for
+# some of the change, and every other pick of it is kept in the second.
+set fixed [dict create]
+if {[info exists metal_first_gates]} {
+    lassign [assign_spares first $metal_first_gates $metal_first_signals {} {}] first
+    dict for {name spare} $first {
+        set before [lsearch -exact -index 0 $metal_first_gates $name]
+        set after [lsearch -exact -index 0 $metal_gates $name]
+        if {$before < 0 || ($after >= 0 && [lindex $metal_first_gates $before] eq [lindex $metal_gates $after])} {
+            dict set fixed $name $spare
+        }
     }
 }
-close $channel
+lassign [assign_spares final $metal_gates $signals $metal_choices $fixed] assigned picked
+set signals [dict merge $signals $picked]
 
 # Registers
 # The spare flops take the synthesized registers' names, so that the proof
