@@ -239,7 +239,7 @@ The change is the flow stage ``route`` of ``ahm_slice_metal``:
 change from ``flow/ahm_slice_metal/metal_eco.tcl``, which writes the logic
 as gates of the spare mix and finds the registers, the clip flags, the
 write enable nets, the reset and the count's port buffers by query. It
-differs from the plan in four ways, each from the review or from a layout
+differs from the plan in five ways, each from the review or from a layout
 of the plan.
 
 - The first layout took the nearest free spare for each gate and missed
@@ -262,10 +262,24 @@ of the plan.
 - The spare flops keep their places and take the synthesized registers'
   names, so that the proof pairs them with the patched synthesis.
 
+- The clear of release 1.2 ran from the port buffer's net through one
+  inverter and a buffer copy, in three groups, and missed setup by 7.0 ps
+  in flat timing of the top. The respin takes the clear from three NAND2
+  gates with joined inputs (the status groups' inverters all serve the
+  count), one for the increment and one for each half of the count with a
+  BUFx2 behind it, and each reads the pin of the slice's reset tree that
+  the spare choice finds beside it. Those pins' arrivals come from timing
+  on the restated port budgets. The rest keeps release 1.2's picks: the
+  choice runs first as it did then, with the old clear, and the clear's
+  gates and taps are picked in a second pass around the kept picks.
+  Re-picking every spare came out 30 to 60 ps worse on the count's own
+  path, and x1 NAND2 gates alone broke the slew limit at the clear pins
+  (``runs/metal_respin_1.rst``).
+
 Spares taken
 ~~~~~~~~~~~~
 
-The change takes 94 spare cells (11 flops and 83 gates) and adds, moves,
+The change takes 96 spare cells (11 flops and 85 gates) and adds, moves,
 removes or resizes none, against the bound of 150 cells added or moved per
 slice. ``build/ahm_slice_metal/eco_cells.txt`` lists each spare with its
 group and function, and ``make check-spares-ahm_slice_metal`` checks that
@@ -290,21 +304,20 @@ grid3_2    sdf0, sdf1 ``stat_clip_count[2]``, ``[3]``; inv0, inv1 count
            outputs 0 and 3; nand20, oai220 sums 0 and 3; xor20 half sum of
            bit 2; nor20, nand21 ANDs of bits 3 to 6; nor21 carry 6; aoi210
            clear of bit 3
-grid3_1    sdf0 ``stat_clip_count[1]``; sdf1 ``clip_increment[1]``; buf0
-           clear copy of bits 0 to 3; nand21, oai220 flag sum bit 1; aoi210,
+grid3_1    sdf0 ``stat_clip_count[1]``; sdf1 ``clip_increment[1]``; nand20
+           clear of the increment; nand21, oai220 flag sum bit 1; aoi210,
            nor21 clear of sum bits 1 and 2; inv0, inv1 count outputs 1 and 2;
            xor20, nor20 half sum and carry of bit 1
 grid4_2    sdf0 ``stat_clip_count[4]``; inv0 count output 5; inv1, nand20
            ANDs of bits 3 to 5; nor20 carry 5; xor20 sum 4; aoi210 clear of
-           bit 4
+           bit 4; nand21, buf0 clear of bits 4 to 7
 grid2_2    sdf0, sdf1 ``stat_clip_count[7]``, ``[6]``; inv0, inv1 count
            outputs 7 and 6; nor21 AND of bits 3 to 7; nor20 carry 7; nand20,
            nand21 saturation copies; xor20 sum 6; aoi210 clear of bit 6
-grid4_1    inv0 reset inverse; buf0 its copy for bits 4 to 7; xor20, nor20,
-           nand21, oai220 flag sum of banks 2 and 3 and bit 0; nor21 clear of
-           sum bit 0
+grid4_1    xor20, nor20, nand21, oai220 flag sum of banks 2 and 3 and bit 0;
+           nor21 clear of sum bit 0
 crossbar   xor20, nor20 flag sum of banks 0 and 1; aoi210, inv1 carry into
-           bit 2; nor21 clear of bit 1
+           bit 2; nor21 clear of bit 1; nand20, buf0 clear of bits 0 to 3
 grid1_2    xor20 sum 2; aoi210, buf0 carry into bit 3 and its copy; inv0,
            inv1, nor20, nand21 saturation; nor21 saturation of bit 2
 ========== ======================================================================
@@ -312,7 +325,7 @@ grid1_2    xor20 sum 2; aoi210, buf0 carry into bit 3 and its copy; inv0,
 ================ ======= ===== ======= ======= ====== ====== ====== ====== =====
 kind             INVx1   BUFx2 NAND2x1 NOR2x1  AOI21  OAI22  XOR2x2 SDFHx1 all
 ================ ======= ===== ======= ======= ====== ====== ====== ====== =====
-taken            19      7     15      19      9      4      10     11     94
+taken            18      7     18      19      9      4      10     11     96
 in the slice     38      19    38      38      19     19     19     38     228
 ================ ======= ===== ======= ======= ====== ====== ====== ====== =====
 
@@ -322,6 +335,13 @@ Clock leaves and scan chains
 
 Each new flop joins the leaf of the nearest flop that the clock reaches
 through buffers alone, and that flop's chain just ahead of it.
+
+``make check-clock-leaves`` compares every leaf of the metal-only slice
+with the base's, on sign-off's parasitics at SS. A leaf that gains sinks
+may carry at most 10 fF more, about eight scan flops' clock pins with
+their wire, and the arrival at every sink that both layouts share may move
+by at most 15 ps, half of the 30 ps that the port registers may lie from
+the mean. The check fails past either bound.
 
 =================================== ================= ===== =====================================
 register                            leaf              chain ahead of

@@ -21,6 +21,19 @@ wires the same change from 94 of the slice's spare cells and changes only
 metal and vias. The top's own layout is the same file in all three
 revisions.
 
+The metal-only revision is not yet ready for integration. Release 1.2's
+version missed setup in flat timing of the top by 7.0 ps on the clear of the
+clip count. Its respin takes 96 spares, passes the slice's sign-off and
+passes flat timing of ``ahm_top_metal`` in every mode and corner, but it has
+not yet been through a whole build with its hand-off, which release 1.3
+will be. The masks that it changes are the same ten.
+
+The partitions' port budgets are restated from the top's layout (timing
+budgets document): 46 buses of the slice and the statistics partition take
+more than 150 ps outside the partition, up to 550 ps in ``func``. Any new
+top that reuses these partitions must meet those figures, or better the
+150 ps by putting its pipe registers beside the pins.
+
 What stands where in sign-off is in the README. In short, ``ahm_slice``,
 ``ahm_stats``, ``ahm_top`` and both revised slices give SIGNOFF PASS. The
 revised tops pass every check but ``frozen``, which the sign-off command
@@ -255,7 +268,8 @@ same places. A change that takes a spare cell connects its inputs and
 output in metal, disconnects them from the tie net, and for a flop joins
 its clock to the nearest leaf net of its clock and, if it is to be tested,
 its scan pins to the nearest chain. The all-layer clipping revision uses no
-spare cell. The metal-only one takes 94 of each slice's 228 logic spares
+spare cell. The metal-only one takes 94 of each slice's 228 logic spares in release
+1.2, and 96 after its respin,
 and leaves every group of the statistics partition and the top whole; the
 ECO notes list them by group, and ``make check-spares-ahm_slice_metal``
 holds the rest to their tie nets.

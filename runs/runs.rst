@@ -13,6 +13,8 @@ in a clean checkout of the release commit 3679051, and the rows from
 attempt (commits 9d6a7fc and d94e4e6, the same layouts), with the spare
 cells of release 1.1, and the rows from ``ahm_slice sign 7`` on from make
 signoff 5, a clean checkout of the release commit 5377557 of release 1.2.
+The rows ``boundary 1`` to ``flat top_metal 2`` are single runs at commit
+5d0332b on make signoff 5's base layouts.
 From those rows on, the overflow column gives the
 last global route's gcell edges over their adjusted capacity (all with
 free tracks) and the DRC column the router's violations after detailed
@@ -83,4 +85,7 @@ top_metal 1       whole, OPEN     +26.4  0      +12.8  as ahm_top        0      
 flat top_metal 1  flat timing     -7.0   -7.0   +9.0   as ahm_top        0       161,049    ``make_signoff_5.rst``
 handoff 5         hand-off views  +26.4  0      +12.8  1 gcell edge      0       161,049    ``make_signoff_5.rst``
 release 4         release bars    +26.4  0      +12.8  as ahm_top        0       161,049    ``release_4.rst``
+boundary 1        budgets, 3 tops (none) (none) +7.2   as ahm_top        0       161,049    ``metal_respin_1.rst``
+slice_metal 2     whole sign-off  +4.8   0      +8.9   as release 1.2    0       26,062     ``metal_respin_1.rst``
+flat top_metal 2  flat timing     +4.8   0      +8.9   as ahm_top        0       161,049    ``metal_respin_1.rst``
 ================= =============== ====== ====== ====== ================= ======= ========== =============================

@@ -20,7 +20,8 @@ alone, for use once the base layers are committed.
 
 `ahm_top` as routed in make signoff 5, commit 5377557 (supply straps
 hidden; `scripts/image.tcl`). The metal-only slice's changed wires over the
-base slice are in `runs/ahm_slice_metal.png` (`scripts/image_metal.py`).
+base slice, as respun at commit 5d0332b, are in `runs/ahm_slice_metal.png`
+(`scripts/image_metal.py`).
 
 ## Where it stands
 
@@ -58,6 +59,28 @@ through `eco/clip.patch`.
   count, and `make check-clock-leaves` stopped on its own reading of
   OpenSTA's reports. Its other checks passed.
 - The release bars (`signoff run --release`, `record` compared) pass at `ahm_slice_metal` (30 checks), `ahm_top` (31), `ahm_stats` (29), `ahm_slice` (29) and `ahm_slice_eco` (30), on make signoff 5's databases; they were not run at the two revised tops, whose `frozen` row fails a release (`runs/release_4.rst`).
+
+Since release 1.2 (`runs/metal_respin_1.rst`, not yet in a whole run):
+
+- A boundary check in flat timing measures every partition pin against its
+  budget. On release 1.2's layouts 71 buses were past the 150 ps of the
+  timing budgets document, since the top's pipe registers stand in strips
+  up to 570 um from the pins and the scan chains join pin to pin. The
+  budgets are restated from those figures plus 10 ps
+  (`constraints/*.restated.sdc`); the slice and the statistics partition
+  keep setup +26.7 and +40.8 ps against them, and the check passes on all
+  three tops. The base layouts are unchanged.
+- The metal-only slice's clear now takes the reset from pins of the
+  slice's reset tree beside its gates, and keeps release 1.2's other spare
+  picks. At commit 5d0332b `ahm_slice_metal` gives **SIGNOFF PASS** (30
+  checks, setup +4.8 ps at SS, hold +8.9 ps at FF, 96 spares taken), and
+  flat timing of `ahm_top_metal` passes in both modes and corners (setup
+  +4.8 ps inside, reset to clip count +77.8 ps, was -7.0 ps), with the
+  boundary check, the GDS layers, spares, scan and clock leaves checks of
+  the slice. Those runs used make signoff 5's base layouts, not a whole
+  run.
+- `make check-clock-leaves` reads its figures and passes, with a bound of
+  10 fF and 15 ps per leaf.
 
 ## Releases
 
@@ -135,24 +158,16 @@ Closed:
 
 Open (each with its figure in `signoff/pending` where the command judges it):
 
-- **Flat timing of the metal-only top misses setup at SS by 7.0 ps** inside
-  `u_slice0`, from the top's reset pipeline to
-  `u_status.stat_clip_count[2]` through the clear's spare inverter, its
-  buffer copy and the clearing NOR2 (about 510 ps in three groups). The
-  slice's and the top's sign-offs pass on that path, against the slice's
-  150 ps input budget and through the slice's view. The metal-only
-  revision is not ready for integration until a respin takes the clear
-  from a reset net beside each cluster of registers and counts the reset's
-  flat arrival in the spare picks. `make checks-metal` failed on it in
-  make signoff 5.
-- `make check-clock-leaves` fails as committed: it read OpenSTA's reports
-  through `with_output_to_variable`, which captured nothing, and stopped
-  on its first leaf in make signoff 5. The per-leaf table of the
-  metal-only slice (0.6 to 4.9 fF added, arrivals 0.2 to 8.8 ps later) was
-  made by the script given in `runs/make_signoff_5.rst` on that run's
-  databases.
+- Release 1.3 is not built: the respun metal-only revision and the
+  restated budgets have not been through one whole `make -j3 -k signoff`
+  from a clean checkout, nor through the hand-off and the release bars.
+  Until then the metal-only revision's figures above rest on separate runs
+  (`runs/metal_respin_1.rst`), and its setup margin inside the slice is
+  4.8 ps, against 18.6 ps in release 1.2.
+- The restated port budgets describe the top as it is. A later top should
+  move its pipe registers beside the partitions (timing budgets document).
 - Both revised tops' `frozen`, a `tool:` row each (see above), tried again
-  with sign-off 1.6d in make signoff 5; it still stops.
+  with sign-off 1.6d after release 1.2 (`--only frozen`); it still stops.
 - `signoff run --release` at `ahm_top_eco` and `ahm_top_metal` was not run for release 1.2 (their `frozen` row fails it).
 - The statistics partition's hold is +7.7 ps in its sign-off, under the
   10 ps that the flow keeps in hand for flat timing; it has no timing ECO.
