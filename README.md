@@ -117,7 +117,7 @@ Releases are named by commit; the repository holds no tags
 | SRAM power | 3 mW and 0.4 mW per macro assumed | 3.004 to 3.015 mW per 256x128, 2.40 mW per 64x21 | `make checks`, make signoff 5 |
 | cells (estimates) | slice 24,000, stats 20,000, top 10,000 | synthesis 20,152, 19,022, 7,668 | sign-off `size`, make signoff 5 |
 | placed instances | about 126,000 and 35 SRAMs | 167,892 standard cells with taps, tree, repair and spares, without fill and decap, and 35 SRAMs; of them 1,417 spare cells | final DEFs, make signoff 5 |
-| spare cells | (issue: about 1%, at most 2%) | slice 247, stats 234, top 195: 0.83%, 0.91%, 1.21% of the standard-cell area; furthest cell 39.8, 21.3, 142.4 um from a group against 52.2, 24.1, 201.6 um stated | `make check-spares`, make signoff 5 |
+| spare cells | (requested: about 1%, at most 2%) | slice 247, stats 234, top 195: 0.83%, 0.91%, 1.21% of the standard-cell area; furthest cell 39.8, 21.3, 142.4 um from a group against 52.2, 24.1, 201.6 um stated | `make check-spares`, make signoff 5 |
 | power | (none locked) | slice 33.0 mW, stats 15.6 mW, top 155.6 mW in all | sign-off, make signoff 5 |
 | scan | 8 chains a level, shifted through | all chains of all levels and of the four revised levels shift; spare flops are on no chain unless taken | `make checks`, `checks-eco`, `checks-metal`, make signoff 5 |
 | ECO, all-layer | at most 150 cells added or moved per slice | 54 added (11 of them flops, 1 a hold delay cell), 0 moved, 13 removed | sign-off `frozen` of `ahm_slice_eco`, make signoff 5 |
