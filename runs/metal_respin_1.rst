@@ -183,6 +183,16 @@ reset to clip count, flat      +77.8 ps at SS (was -7.0): from
 ``check-scan``                 PASS, chains 612/612/613/612/614/615/614/618
 ============================== ===========================================
 
+``ahm_top_metal`` was built again on the respun slice's views (its own
+``final.def`` and ``final.v`` are still the base top's, sha256 502ecc46...
+and 72057949...) and signed off in the same build folder: 27 checks pass,
+setup +26.4 ps at SS and hold +12.8 ps at FF through the views, ``drc`` and
+``lvs`` included. ``power``, ``ir`` and ``levels`` could not run, because
+that folder held no sign-off of the statistics partition
+(``build/signoff/ahm_stats/report.json``), and ``record`` then missed
+``power_mw``; ``frozen`` stays open on its tool row. This is a setup fault
+of the run, not a result, and the whole run must repeat it.
+
 The tool row of both revised tops was tried again with sign-off 1.6d
 (``signoff run signoff/ahm_top_metal.toml --only frozen``). It still stops
 with ``frozen.start is the final layout itself``.
@@ -191,6 +201,5 @@ Not run
 -------
 
 No whole ``make signoff``, no hand-off and no ``signoff run --release`` of
-this state; the metal-only top's own sign-off and its scan and spare
-checks were not repeated (its layout is the base top's, but its views now
-come from the respun slice).
+this state; the metal-only top's scan and spare checks were not repeated,
+and its ``power``, ``ir`` and ``levels`` did not run (above).
