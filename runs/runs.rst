@@ -14,7 +14,9 @@ attempt (commits 9d6a7fc and d94e4e6, the same layouts), with the spare
 cells of release 1.1, and the rows from ``ahm_slice sign 7`` on from make
 signoff 5, a clean checkout of the release commit 5377557 of release 1.2.
 The rows ``boundary 1`` to ``flat top_metal 2`` are single runs at commit
-5d0332b on make signoff 5's base layouts.
+5d0332b on make signoff 5's base layouts, and the rows from ``ahm_stats
+sign 8`` on come from make signoff 6, a clean checkout of the release
+commit 2bd1e3c of release 1.3.
 From those rows on, the overflow column gives the
 last global route's gcell edges over their adjusted capacity (all with
 free tracks) and the DRC column the router's violations after detailed
@@ -88,4 +90,14 @@ release 4         release bars    +26.4  0      +12.8  as ahm_top        0      
 boundary 1        budgets, 3 tops (none) (none) +7.2   as ahm_top        0       161,049    ``metal_respin_1.rst``
 slice_metal 2     whole sign-off  +4.8   0      +8.9   as release 1.2    0       26,062     ``metal_respin_1.rst``
 flat top_metal 2  flat timing     +4.8   0      +8.9   as ahm_top        0       161,049    ``metal_respin_1.rst``
+ahm_stats sign 8  whole sign-off  +40.8  0      +7.7   as release 1.2    0       5,946      ``make_signoff_6.rst``
+ahm_slice sign 8  whole sign-off  +26.7  0      +10.1  as release 1.2    0       26,062     ``make_signoff_6.rst``
+slice_eco 7       whole sign-off  +26.7  0      +10.1  as release 1.2    0       26,062     ``make_signoff_6.rst``
+slice_metal 3     whole sign-off  +4.8   0      +8.9   as ahm_slice      0       26,062     ``make_signoff_6.rst``
+ahm_top signoff 8 whole sign-off  +26.4  0      +12.8  as release 1.2    0       161,049    ``make_signoff_6.rst``
+top_eco 7         whole, OPEN     +26.4  0      +12.8  as ahm_top        0       161,049    ``make_signoff_6.rst``
+top_metal 2       whole, OPEN     +26.4  0      +12.8  as ahm_top        0       161,049    ``make_signoff_6.rst``
+flat top_metal 3  flat timing     +4.8   0      +8.9   as ahm_top        0       161,049    ``make_signoff_6.rst``
+boundary 2        budgets, 3 tops (none) (none) +7.2   as ahm_top        0       161,049    ``make_signoff_6.rst``
+handoff 6         hand-off views  +26.4  0      +12.8  as ahm_top        0       161,049    ``make_signoff_6.rst``
 ================= =============== ====== ====== ====== ================= ======= ========== =============================

@@ -34,13 +34,13 @@ ahm_slice_metal,core_area_um2,26062.4
 ahm_slice_metal,die_area_um2,26778.9
 ahm_slice_metal,excepted_endpoints,0
 ahm_slice_metal,exceptions,2
-ahm_slice_metal,hold_slack_ns,0.008987
+ahm_slice_metal,hold_slack_ns,0.008911
 ahm_slice_metal,period_ns,0.943
-ahm_slice_metal,power_mw,32.994
-ahm_slice_metal,setup_slack_ns,0.018636
+ahm_slice_metal,power_mw,32.9942
+ahm_slice_metal,setup_slack_ns,0.004775
 ahm_slice_metal,synth_cells,20145
 ahm_slice_metal,timed_endpoints,22082
-ahm_slice_metal,wire_length_um,273292
+ahm_slice_metal,wire_length_um,273160
 ahm_stats,bench_samples_per_cycle,8
 ahm_stats,bench_stats_pass_cycles,8555
 ahm_stats,cell_area_um2,3365.24
@@ -95,7 +95,7 @@ ahm_top_metal,exceptions,19
 ahm_top_metal,hold_slack_ns,0.012821
 ahm_top_metal,max_delays_ns,10.943
 ahm_top_metal,period_ns,0.943
-ahm_top_metal,power_mw,155.697
+ahm_top_metal,power_mw,155.698
 ahm_top_metal,setup_slack_ns,0.026412
 ahm_top_metal,synth_cells,7668
 ahm_top_metal,timed_endpoints,12719
