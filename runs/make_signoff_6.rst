@@ -147,23 +147,23 @@ the same measure on its layouts, against the 150 ps budget of release 1.2,
 found 71 buses past it in ``func`` and three in ``shift``
 (``runs/metal_respin_1.rst``). Worst pins, ``ahm_top``, setup at SS:
 
-========================== ====== ========== ============ =================
-pin                        mode   figure     budget 5     budget 6
-========================== ====== ========== ============ =================
-``u_slice2/scan_in[4]``    func   533.7 ps   150 ps       550 ps
-``u_slice0/scan_in[0]``    func   506.6 ps   150 ps       550 ps
-``u_stats/rb1_data[5]``    func   490.3 ps   150 ps       510 ps
-``u_stats/rb0_data[27]``   func   475.7 ps   150 ps       490 ps
-``u_stats/cfg_outlier_mult func   448.8 ps   150 ps       460 ps
-[1]``
-``u_slice2/lane_q[10]``    func   443.4 ps   150 ps       460 ps
-``u_slice2/rst_n``         func   173.9 ps   150 ps       190 ps
-``u_slice0/rst_n``         func   164.7 ps   150 ps       190 ps
-``u_stats/scan_out[3]``    shift  4,931.7 ps 3,000 ps     4,950 ps
-``u_slice0/scan_in[0]``    shift  3,226.6 ps 3,000 ps     3,240 ps
-========================== ====== ========== ============ =================
+================================== ====== ========== ============ ============
+pin                                mode   figure     budget 1.2   budget 1.3
+================================== ====== ========== ============ ============
+``u_slice2/scan_in[4]``            func   533.7 ps   150 ps       550 ps
+``u_slice0/scan_in[0]``            func   506.6 ps   150 ps       550 ps
+``u_stats/rb1_data[5]``            func   490.3 ps   150 ps       510 ps
+``u_stats/rb0_data[27]``           func   475.7 ps   150 ps       490 ps
+``u_stats/cfg_outlier_mult[1]``    func   448.8 ps   150 ps       460 ps
+``u_slice2/lane_q[10]``            func   443.4 ps   150 ps       460 ps
+``u_slice2/rst_n``                 func   173.9 ps   150 ps       190 ps
+``u_slice0/rst_n``                 func   164.7 ps   150 ps       190 ps
+``u_stats/scan_out[3]``            shift  4,931.7 ps 3,000 ps     4,950 ps
+``u_slice0/scan_in[0]``            shift  3,226.6 ps 3,000 ps     3,240 ps
+================================== ====== ========== ============ ============
 
-The figures differ from the development run's by 0.2 ps at most. Tables:
+The figures differ from those of the development run on the same layouts by
+0.3 ps at most (``runs/metal_respin_1.rst``). Tables:
 ``build/checks/flat/TOP/boundary.rst``.
 
 Metal-only revision

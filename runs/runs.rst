@@ -100,4 +100,5 @@ top_metal 2       whole, OPEN     +26.4  0      +12.8  as ahm_top        0      
 flat top_metal 3  flat timing     +4.8   0      +8.9   as ahm_top        0       161,049    ``make_signoff_6.rst``
 boundary 2        budgets, 3 tops (none) (none) +7.2   as ahm_top        0       161,049    ``make_signoff_6.rst``
 handoff 6         hand-off views  +26.4  0      +12.8  as ahm_top        0       161,049    ``make_signoff_6.rst``
+release 5         release bars    +26.4  0      +12.8  as ahm_top        0       161,049    ``release_5.rst``
 ================= =============== ====== ====== ====== ================= ======= ========== =============================
