@@ -161,7 +161,8 @@ revision) was read by one reviewer who had only the specification and that
 plan, and who was asked for a failing case for each finding. Findings M1 to
 M19 came from that reading. Where a finding turned on the base netlist, the
 netlist and the patched RTL were read to settle it. The runs named below are
-those of make signoff 5 (``runs/make_signoff_5.rst``).
+those of make signoff 5 (``runs/make_signoff_5.rst``) unless a row names
+make signoff 6 (``runs/make_signoff_6.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -268,9 +269,12 @@ those of make signoff 5 (``runs/make_signoff_5.rst``).
        4 to 8, copies of the high-fanout nets (clear, saturation, carry
        into bit 3, clip flags), and ``scripts/spare_assign.py`` picks the
        spares against an estimate of arrival and slew.
-     - ``slack`` (+18.6 ps at SS), ``electrical``; flat timing of
-       ``ahm_top_metal`` still misses by 7.0 ps on the clear's path
-       (open, ``runs/make_signoff_5.rst``)
+     - ``slack`` (+18.6 ps at SS in make signoff 5; +4.8 ps after the
+       respin, make signoff 6), ``electrical``; flat timing of
+       ``ahm_top_metal`` missed by 7.0 ps on the clear's path in make
+       signoff 5, and passes after the respin, which takes the clear from
+       the slice's reset tree beside its gates (setup +4.8 ps inside,
+       ``runs/make_signoff_6.rst``)
    * - M13
      - A clipped update that meets a read in flight still counts in
        ``HAZARD_COUNT``, though no update is lost.

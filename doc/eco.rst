@@ -361,9 +361,10 @@ register                            leaf              chain ahead of
 
 The slice's chains 4 to 7 grow from 612, 613, 612 and 613 flops to 614,
 615, 614 and 618, and ``scan_chains.txt`` carries the new lengths and
-parities. The six leaves that gain sinks gain 0.6 to 4.9 fF, and
-the clock reaches their other sinks 0.2 to 8.8 ps later at SS; the table
-is in ``runs/make_signoff_5.rst``. The scan shift bench passes through
+parities. The six leaves that gain sinks gain 0.5 to 5.7 fF, and
+the clock reaches their other sinks 0.4 to 10.9 ps later at SS (make
+signoff 6, ``make check-clock-leaves``); the table is in
+``runs/make_signoff_6.rst``. The scan shift bench passes through
 every chain of the slice and of the metal-only top, whose chains 4, 5 and 6
 grow from 3,337, 3,341 and 6,345 flops to 3,345, 3,349 and 6,373.
 
@@ -374,7 +375,7 @@ The change alters the slice's metal and vias from V1 to M6: M2, M3, M4, M5
 and M6 and V1, V2, V3, V4 and V5, ten masks. Every routing layer of the
 slice changed, so ``frozen`` holds no metal layer; it keeps the cells, taps
 and fill in their places (``base_layers``) instead. Every layer below V1 is equal in
-the GDS. M1 holds 91 more shapes, the enclosures of new V1 vias, which lie
+the GDS. M1 holds 90 more shapes, the enclosures of new V1 vias, which lie
 inside the cells' pins, so its drawing is the same (``make
 check-gds-layers``, which fails when a layer below M2 other than V1
 differs). At the top the same ten layers differ, inside the
@@ -383,28 +384,31 @@ four slices, and the top's own M7 and V6 are equal.
 Timing
 ~~~~~~
 
-The metal-only revision is held to the same limits, in both modes. Setup
-at SS and hold at FF from each level's sign-off and from flat timing of the
-top (make signoff 5):
+The metal-only revision is held to the same limits, in both modes, and its
+slice to the restated port budgets (timing budgets document). Setup at SS
+and hold at FF from each level's sign-off and from flat timing of the top
+(make signoff 6, release 1.3, commit 2bd1e3c):
 
 ================= ================== ================== ==================
 level             base               all-layer          metal-only
 ================= ================== ================== ==================
-slice             +26.7 / +10.1 ps   +26.7 / +10.1 ps   +18.6 / +9.0 ps
+slice             +26.7 / +10.1 ps   +26.7 / +10.1 ps   +4.8 / +8.9 ps
 top               +26.4 / +12.8 ps   +26.4 / +12.8 ps   +26.4 / +12.8 ps
-flat, inside      +26.7 / +10.1 ps   +26.7 / +10.1 ps   -7.0 / +9.0 ps
+flat, inside      +26.7 / +10.1 ps   +26.7 / +10.1 ps   +4.8 / +8.9 ps
 flat, top ports   +26.4 / +12.8 ps   +26.4 / +12.8 ps   +26.4 / +12.8 ps
 ================= ================== ================== ==================
 
 The slice's worst path through the spares is the count's look-ahead carry,
-``stat_clip_count[2]`` to ``stat_clip_count[6]`` (+18.6 ps at SS). The
-write enable gates keep +25.2 ps of hold at the macro pins at FF. Flat
-timing of the metal-only top misses setup by 7.0 ps on the clear of the
-count: the reset reaches the slice from the top's reset pipeline later
-than the slice's 150 ps input budget assumes, and then crosses the clear's
-inverter, its buffer copy and the clearing NOR2, which stand in three
-groups (510 ps). The slice's and the top's sign-offs pass on that path;
-flat timing alone sees the miss, and it is open.
+``stat_clip_count[2]`` to ``stat_clip_count[6]``, through six spares in
+four groups (+4.8 ps at SS; +18.6 ps in release 1.2, before its wires were
+routed again with the clear's). The write enable gates keep +23.0 ps of
+hold at the macro pins at FF. In release 1.2 flat timing of the metal-only
+top missed setup by 7.0 ps on the clear of the count, since the reset
+reached the slice from the top's reset pipeline later than the slice's
+150 ps input budget assumed and then crossed three groups (510 ps). After
+the respin that path no longer binds: on the same layout, the development
+run of ``runs/metal_respin_1.rst`` measured it at +77.8 ps, and the slice's
+reset input is timed at its restated 190 ps.
 
 The top
 ~~~~~~~

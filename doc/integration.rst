@@ -21,17 +21,34 @@ wires the same change from 94 of the slice's spare cells and changes only
 metal and vias. The top's own layout is the same file in all three
 revisions.
 
-The metal-only revision is not yet ready for integration. Release 1.2's
-version missed setup in flat timing of the top by 7.0 ps on the clear of the
-clip count. Its respin takes 96 spares, passes the slice's sign-off and
-passes flat timing of ``ahm_top_metal`` in every mode and corner, but it has
-not yet been through a whole build with its hand-off, which release 1.3
-will be. The masks that it changes are the same ten.
+The metal-only revision is ready for integration from release 1.3 (commit
+2bd1e3c, make signoff 6). Release 1.2's version missed setup in flat timing
+of the top by 7.0 ps on the clear of the clip count; the respin takes 96
+spares, ``ahm_slice_metal`` gives SIGNOFF PASS (setup +4.8 ps at SS, hold
++8.9 ps at FF), and flat timing of ``ahm_top_metal`` passes in every mode
+and corner (setup +4.8 ps inside, +26.4 ps at the ports; hold +8.9 and
++12.8 ps), all in the release run with its hand-off. The metal-only top's
+own ``frozen`` row stays a ``tool:`` row, as for the all-layer top (below).
+It changes ten masks: M2, M3, M4, M5 and M6 and V1, V2, V3, V4 and V5,
+inside the four slices; every layer below V1, and the top's own M7 and V6,
+are the base's.
+
+Restated partition budgets
+--------------------------
 
 The partitions' port budgets are restated from the top's layout (timing
 budgets document): 46 buses of the slice and the statistics partition take
-more than 150 ps outside the partition, up to 550 ps in ``func``. Any new
-top that reuses these partitions must meet those figures, or better the
+more than 150 ps outside the partition, up to 550 ps in ``func`` (slice
+``scan_in``) and 4,950 ps in ``shift`` (statistics ``scan_out``), and the
+slice's ``rst_n`` takes 190 ps. Every revision of the partitions is signed
+off against them, and the boundary check of flat timing holds every pin of
+the three tops within them (least margin 7.2 ps, make signoff 6). They are
+in ``constraints/ahm_slice.func.restated.sdc``, ``ahm_slice.shift``,
+``ahm_stats.func`` and ``ahm_stats.shift``, which sign-off reads after the
+layout's constraints. The hand-off constraints of the partitions
+(``LEVEL_MODE_CORNER.sdc``) keep the layout's 150 ps; to time a partition
+alone as it was signed off, read the restated file after them. Any new top
+that reuses these partitions must meet the restated figures, or better the
 150 ps by putting its pipe registers beside the pins.
 
 What stands where in sign-off is in the README. In short, ``ahm_slice``,
@@ -263,14 +280,13 @@ No standard cell lies further from a group than 52.2 um in a slice,
 from the cell's origin to the group's centre); ``make check-spares``
 measures it on the final layouts and gives each group's place with
 ``scripts/check_spares.py LEVEL build/LEVEL/final.def --list FILE``;
-``runs/spare_groups_4.rst`` lists them; release 1.2 keeps them in the
+``runs/spare_groups_4.rst`` lists them; releases 1.2 and 1.3 keep them in the
 same places. A change that takes a spare cell connects its inputs and
 output in metal, disconnects them from the tie net, and for a flop joins
 its clock to the nearest leaf net of its clock and, if it is to be tested,
 its scan pins to the nearest chain. The all-layer clipping revision uses no
-spare cell. The metal-only one takes 94 of each slice's 228 logic spares in release
-1.2, and 96 after its respin,
-and leaves every group of the statistics partition and the top whole; the
+spare cell. The metal-only one takes 96 of each slice's 228 logic spares
+in release 1.3 (94 in release 1.2), and leaves every group of the statistics partition and the top whole; the
 ECO notes list them by group, and ``make check-spares-ahm_slice_metal``
 holds the rest to their tie nets.
 

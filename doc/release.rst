@@ -17,6 +17,11 @@ release commit    what it adds
                   slice's spare cells, with its hand-off set, and the top's
                   lane enable placed on the path from its port (make signoff
                   5, ``runs/make_signoff_5.rst``)
+1.3     2bd1e3c   the metal-only clipping revision respun to close flat
+                  timing of its top, partition port budgets measured at the
+                  boundary and restated, the clock leaves check mended; every
+                  own check passes in the release run (make signoff 6,
+                  ``runs/make_signoff_6.rst``)
 ======= ========= ============================================================
 
 Each release is rebuilt from a clean checkout of its commit by
@@ -24,6 +29,96 @@ Each release is rebuilt from a clean checkout of its commit by
 project's own checks and writes the hand-off views. Commits after a
 release's commit that change only ``runs/`` and ``doc/`` and the README
 leave its layouts and views as they are.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 2bd1e3c, the commit that make signoff 6 built from a
+clean checkout on an empty build folder; later commits hold records and
+documents only. It is the first release whose run passed every own check
+of the three revisions.
+
+Contents
+~~~~~~~~
+
+======================= ===================================================
+item                    where
+======================= ===================================================
+hand-off views          ``make handoff``: ``build/handoff/base``,
+                        ``build/handoff/clip`` and ``build/handoff/metal``,
+                        each with ``manifest.json``
+integration notes       ``doc/integration.rst``: the metal-only revision is
+                        ready for integration; the masks it changes; the
+                        restated partition budgets
+restated budgets        ``constraints/ahm_slice.func.restated.sdc`` and
+                        ``.shift``, ``constraints/ahm_stats.func.restated.sdc``
+                        and ``.shift``; the timing budgets document
+clipping ECO            ``doc/eco.rst`` (both clipping revisions),
+                        ``eco/clip.patch``
+sign-off configuration  ``signoff/``, with the locked limits
+run records             ``runs/``: ``make_signoff_6.rst``,
+                        ``release_5.rst``, ``metal_respin_1.rst``
+======================= ===================================================
+
+What changed from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The metal-only slice's clear of the clip count takes the reset from pins
+  of the slice's reset tree beside its gates, through three NAND2 with
+  joined inputs and a BUFx2 for each half of the count, instead of one
+  inverter on the port buffer's net; every other spare pick is release
+  1.2's. 96 spares are taken (94 before); 152 nets are routed again (143);
+  the same ten masks change, M2 to M6 and V1 to V5 (``doc/eco.rst``).
+  Flat timing of ``ahm_top_metal`` now passes: setup at SS +4.8 ps inside,
+  against -7.0 ps.
+- A boundary check in flat timing measures every partition pin against its
+  budget. 71 buses were past the 150 ps of release 1.2 in ``func``; their
+  budgets are restated from the top's layout, the measured figure plus
+  10 ps, and every revision of the partitions is signed off against them
+  (timing budgets document). The sign-off figures of the slice and the
+  statistics partition did not change with them.
+- ``make check-clock-leaves`` reads OpenSTA's figures and passes, bound
+  10 fF and 15 ps per leaf.
+- The base slice, the statistics partition and the base top keep make
+  signoff 5's layouts (``final.def``, ``final.v``, ``final.gds``) byte for
+  byte, by sha256. The RTL is unchanged.
+
+Sign-off
+~~~~~~~~
+
+==================== ============== ====== ========== ========= ======== =========
+level                verdict        checks setup, SS  hold, FF  IR drop  release
+==================== ============== ====== ========== ========= ======== =========
+``ahm_slice``        SIGNOFF PASS   28     +26.7 ps   +10.1 ps  0.531%   PASS (29)
+``ahm_stats``        SIGNOFF PASS   28     +40.8 ps   +7.7 ps   1.056%   PASS (29)
+``ahm_top``          SIGNOFF PASS   30     +26.4 ps   +12.8 ps  0.631%   PASS (31)
+``ahm_slice_eco``    SIGNOFF PASS   29     +26.7 ps   +10.1 ps  0.531%   PASS (30)
+``ahm_top_eco``      SIGNOFF OPEN   30     +26.4 ps   +12.8 ps  0.631%   not run
+``ahm_slice_metal``  SIGNOFF PASS   29     +4.8 ps    +8.9 ps   0.531%   PASS (30)
+``ahm_top_metal``    SIGNOFF OPEN   30     +26.4 ps   +12.8 ps  0.631%   not run
+==================== ============== ====== ========== ========= ======== =========
+
+The sign-offs are make signoff 6's, with ``--record``; the release column
+gives ``signoff run --release`` on that run's databases, one level at a
+time (``runs/release_5.rst``); it was not run at the two revised tops,
+whose ``frozen`` row fails a release. ``make checks``, ``make checks-eco``
+and ``make checks-metal`` passed in the run, with flat timing of the three
+tops in both modes at SS and FF and the boundary check on each.
+
+Open items
+~~~~~~~~~~
+
+- Both revised tops' ``frozen`` check is a ``tool:`` row of
+  ``signoff/pending``; sign-off 1.6d still stops on it in this run.
+  ``make check-top-eco-unchanged`` compares their files with the base
+  top's and passes for both.
+- The metal-only slice's setup margin is +4.8 ps at SS, on the clip
+  count's own path, against +18.6 ps in release 1.2.
+- The partitions' hand-off constraints carry the layout's 150 ps port
+  budgets; the restated budgets are in ``constraints/`` and in the timing
+  budgets document, not in the hand-off files.
+- The statistics partition's hold is +7.7 ps, under the flow's 10 ps kept
+  for flat timing (it passes; flat hold inside reads +10.1 ps).
 
 Release 1.2
 -----------
@@ -90,8 +185,8 @@ clip count, and the clock leaves report stopped on a capture of OpenSTA's
 output that returned nothing (its table was made by a script given in the
 run record).
 
-Open items
-~~~~~~~~~~
+Open items (at release 1.2; closed in release 1.3 but the ``frozen`` row)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Flat timing of the metal-only top: setup at SS -7.0 ps inside
   ``u_slice0``, on the path from the top's reset pipeline to

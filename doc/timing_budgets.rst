@@ -178,7 +178,8 @@ bus (statistics partition)   direction    mode    ps
 
 With these budgets the slice's setup slack at SS stays +26.7 ps and the
 statistics partition's +40.8 ps on the release 1.2 layouts (sign-off's timing
-checks alone), since the paths from these ports to the partitions' first
+checks alone, and the whole sign-off of make signoff 6 on the same layouts),
+since the paths from these ports to the partitions' first
 registers are short. A later top must keep its registers within these
 budgets, or shorten them where it can.
 
