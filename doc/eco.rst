@@ -381,6 +381,11 @@ check-gds-layers``, which fails when a layer below M2 other than V1
 differs). At the top the same ten layers differ, inside the
 four slices, and the top's own M7 and V6 are equal.
 
+``runs/ahm_slice_metal.png`` draws the shapes that differ on V1 to M6 over
+the base slice (``scripts/image_metal.py`` on the two slices' GDS, 6,421
+shapes). Drawn again from make signoff 6's files (commit 2bd1e3c), it is
+the committed picture byte for byte.
+
 Timing
 ~~~~~~
 
