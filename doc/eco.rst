@@ -23,7 +23,9 @@ slot never touched.
 
 The read of a clipped sample is a bank read, so it still counts in
 ``HAZARD_COUNT`` when it meets a write in flight. Because it writes nothing,
-the older update is no longer lost in that case. A clipped sample that is
+the older update is no longer lost in that case. A read two cycles after a
+clipped update of the same row counts in ``HAZARD_COUNT`` as well, although
+that update writes nothing and nothing is lost. A clipped sample that is
 dropped before it reaches its bank counts in ``TOP_DROP_COUNT`` or
 ``DROP_COUNT`` as before, and not in ``CLIP_COUNT``.
 

@@ -149,7 +149,9 @@ The lane inputs must be valid within 380 ps of that edge, the reference
 within 470 ps, and the results are valid 425 ps before the next edge. The
 ring ports have 4 ns each way on ``ring_clk``. Every port is characterized
 with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load; a larger load must be
-buffered outside. The scan ports are timed only in ``shift``.
+buffered outside. In ``func`` the scan ports of chains 0 to 6 have 280 ps
+on ``clk`` and those of chain 7 have 3 ns on ``ring_clk``, and ``scan_en``
+is held by case analysis in both modes.
 
 ================== ========== ========== ========== ==========
 level              setup, SS  hold, FF   IR drop    power
@@ -213,8 +215,11 @@ six ``ring_clk`` cycles after it entered. The frames, nodes and registers are
 defined in the interface document. A typical configuration change writes the
 registers 1 to 4 of node 0, writes ``COMMIT``, and reads ``COMMIT`` until
 bit 0 is clear. The core applies the new configuration at the next slot
-boundary, so every slot is measured under one configuration. Status
-registers are never more than 64 ``ring_clk`` cycles old.
+boundary, so every slot is measured under one configuration. Outside a
+core reset, status registers are never more than 64 ``ring_clk`` cycles old.
+During one they keep their last copy until the reset stretch ends
+(specification, Reset alone), so ``CORE_STATUS`` bit 0 can still read 1
+while ``rst_n`` is low.
 
 Scan
 ----

@@ -21,7 +21,7 @@ port            dir width clock        side  budget     meaning
 =============== === ===== ============ ===== ========== ========================================
 ``clk``         in  1                  west             core clock, 0.943 ns in ``func``, 10 ns
                                                         in ``shift``
-``rst_n``       in  1     async        west             core reset, active low
+``rst_n``       in  1     async        north            core reset, active low
 ``ring_clk``    in  1                  north            ring clock, 10 ns, asynchronous to
                                                         ``clk``
 ``ring_rst_n``  in  1     async        north            ring reset, active low
@@ -43,9 +43,12 @@ port            dir width clock        side  budget     meaning
                                                         pass
 ``ring_in``     in  8     ``ring_clk`` north 4 ns       ring bytes in
 ``ring_out``    out 8     ``ring_clk`` north 4 ns       ring bytes out, from a register
-``scan_en``     in  1                  any   shift only 1 in ``shift``, 0 in ``func``
-``scan_in``     in  8                  any   shift only scan chain inputs
-``scan_out``    out 8                  any   shift only scan chain outputs
+``scan_en``     in  1                  any   none       1 in ``shift``, 0 in ``func``, held by
+                                                        case analysis in both modes
+``scan_in``     in  8     ``clk``      any   280 ps     scan chain inputs, bit 7 on ``ring_clk``
+                                                        at 3 ns
+``scan_out``    out 8     ``clk``      any   280 ps     scan chain outputs, bit 7 on
+                                                        ``ring_clk`` at 3 ns
 =============== === ===== ============ ===== ========== ========================================
 
 Both resets are asserted asynchronously and released through a synchronizer.
@@ -198,10 +201,9 @@ data       7:0      write data, or ignored on a read
 
 A header whose bits 5:3 are not zero, or which names node 6 or 7, starts a
 frame for no node, which passes unchanged. Any write to ``COMMIT`` starts a
-commit, whatever its data, and a write to ``COMMIT`` while one is in progress
-starts one more after it. ``METRIC_MASK`` bits 7:5 read as zero. After
+commit, whatever its data. ``METRIC_MASK`` bits 7:5 read as zero. After
 ``ring_rst_n`` rises, bytes sampled on the first two rising edges of
-``ring_clk`` are lost.
+``ring_clk`` are lost, and zero bytes leave in their place six cycles later.
 
 A node recognizes a header only between frames. A write frame addressed to
 the node updates the register when its data byte passes and leaves the frame
@@ -227,7 +229,8 @@ node  reg  name                access reset   contents
 0     3    ``OUTLIER_FLOOR``   RW     16      floor, in metric steps (1/16 of a factor of two)
 0     4    ``METRIC_MASK``     RW     0x1F    bits 4:0: metrics that raise an alarm
 0     5    ``COMMIT``          RW     0       write: commit the shadow registers 1 to 4;
-                                              read bit 0: a commit is in progress
+                                              read bit 0: a commit is in progress;
+                                              bits 7:1 read zero
 0     6    ``TOP_DROP_COUNT``  R      0       samples dropped by the lane crossbar
 0     7    ``CORE_STATUS``     R      0       bit 0: core ready (``lane_tready`` may rise);
                                               bit 1: statistics pass running
@@ -235,7 +238,8 @@ node  reg  name                access reset   contents
 1-4   1    ``HAZARD_COUNT``    R      0       rows read again before their write landed
 1-4   2    ``CLIP_COUNT``      R      0       clipped samples (zero in the base revision)
 1-4   3    ``READY``           R      0       bit 0: bank clear done
-5     0    ``PASS_COUNT``      R      0       passes that gave results
+5     0    ``PASS_COUNT``      R      0       passes that gave results, counted when the
+                                              last word of the pass is transferred
 5     1    ``OVERRUN_COUNT``   R      0       passes aborted, dropped or unclean
 5     2    ``PASS_CYCLES_LO``  R      0       length of the last pass, bits 7:0
 5     3    ``PASS_CYCLES_HI``  R      0       bits 15:8
@@ -326,9 +330,9 @@ must accept each of them.
    * - A write to ``COMMIT`` or to registers 1 to 4 of node 0 while
        ``COMMIT`` bit 0 reads 1
      - The shadow register takes the write at once. The commit in progress
-       carries the values of its start, held in a transfer register. A write
-       to ``COMMIT`` starts one more commit after it, which carries the new
-       values.
+       carries the values of its start, held in a transfer register. Writes
+       to ``COMMIT``, however many, start one more commit in all after it,
+       which carries the shadow registers as they are when it starts.
      -
    * - A ring read and a status copy into the ring registers
      - The order is free. A read returns the byte of one copy, either the
@@ -340,8 +344,9 @@ must accept each of them.
    * - The refresh request after a core reset and a commit already in
        progress
      - The first copy that the core makes after its reset satisfies the
-       refresh, whatever started it. It loads both the committed and the
-       working configuration.
+       refresh, whatever started it. Every copy made before ``lane_tready``
+       rises loads both the committed and the working configuration, so it
+       applies to the first slot. Later copies apply at the next swap.
      -
    * - A ring reset during a commit handshake
      - The ring domain waits until it sees the core's acknowledge low, then

@@ -69,12 +69,13 @@ A slice's "second" sample is the one on the higher slice lane. Slice lane 0
 takes the lower-numbered top lane of the two that the crossbar gives it.
 ``DROP_COUNT`` counts one per sample lost and ``HAZARD_COUNT`` one per bank
 read that meets its write in flight, so the stream of finding R2 (identity
-order, then order 6, 7, 4, 5, 2, 3, 0, 1) gives eight hazards in a slice.
-Samples lost in the first two ways do not advance the subband counter.
+order, then order 6, 7, 4, 5, 2, 3, 0, 1) gives four hazards in a slice.
+Samples lost in the first three ways do not advance the subband counter.
 Samples lost at the bank slot already have. A beat with no sample for a slice
 leaves that slice's hold as it was. Whether the read phase after reset favours
-banks 0 and 1 or banks 2 and 3 cannot be seen at the ports, so a test of the
-held-beat rule must accept either.
+banks 0 and 1 or banks 2 and 3 cannot be seen at the ports and may differ
+from slice to slice, so a test of the held-beat rule must accept either phase
+in each slice.
 
 Throughput and load
 ~~~~~~~~~~~~~~~~~~~
@@ -316,8 +317,9 @@ engine, and the result stream. At a swap:
 * with no pass running, the pass for the finished slot starts;
 * with a pass in readback, reduction or the median engine, that pass is
   aborted (``OVERRUN_COUNT`` increments, no results) and the new one starts;
-* with a pass streaming results, the stream completes; the new pass waits and
-  starts when the stream ends. A second swap while it waits drops it
+* with a pass streaming results (from the cycle in which its median engine
+  is done), the stream completes; the new pass waits and starts when the
+  stream ends. A second swap while it waits drops it
   (``OVERRUN_COUNT`` increments) and the newest waits in its place.
 
 Readback beats whose ``rb_epoch`` is not the running pass's epoch are
@@ -577,17 +579,19 @@ register that stays still while the handshake runs, so the shadow registers
 can be written at any time, and a write made during a commit goes to the
 core with the next one.
 
-After core reset the first copy the core makes, whatever started it, loads
-both the committed and the working configuration and satisfies the refresh
-request. After a ring reset the ring domain raises the request for the
-default commit only once it has seen the core's acknowledge low. While the
-ring domain is in reset, ``ring_out`` is 0 and ``ring_in`` is ignored. The
-first byte sampled after the reset ends may be a header.
+After core reset the first copy the core makes, whatever started it,
+satisfies the refresh request. Every copy made before ``lane_tready`` rises
+loads both the committed and the working configuration, so a commit copied
+after the refresh and before that rise also applies to the first slot. Later
+copies apply at the next swap. After a ring reset the ring domain raises the
+request for the default commit only once it has seen the core's acknowledge
+low. While the ring domain is in reset, ``ring_out`` is 0 and ``ring_in`` is
+ignored. The first byte sampled after the reset ends may be a header.
 
-Status returns to the ring domain by a similar handshake that runs all the
-time: the core snapshots every status counter, the ring domain copies the
-snapshot, and the ring registers are never more than 64 ``ring_clk`` cycles
-old. A read of ``PASS_CYCLES_LO`` latches the high byte of the same copy,
+Outside a core reset, status returns to the ring domain by a similar
+handshake that runs all the time: the core snapshots every status counter,
+the ring domain copies the snapshot, and the ring registers are never
+more than 64 ``ring_clk`` cycles old. A read of ``PASS_CYCLES_LO`` latches the high byte of the same copy,
 which the next read of ``PASS_CYCLES_HI`` returns.
 
 Reset alone
@@ -598,8 +602,10 @@ reset               what it does                                                
 =================== =========================================================== =====================================================
 core (``rst_n``)    clears core state and status, clears every bank, then       the ring keeps its registers; it sees a refresh
                     raises a refresh request held until the ring's commit has   request and commits the shadow registers once;
-                    been copied; ``lane_tready`` rises when the copy and the    status reads zero once the core is out of reset
-                    bank clear are both done
+                    been copied; ``lane_tready`` rises when the copy and the    every status register, ``CORE_STATUS`` and
+                    bank clear are both done                                    ``READY`` included, keeps its last copy until the
+                                                                                stretch ends, and reads the cleared status within
+                                                                                64 ``ring_clk`` cycles after that
 ring                resets the shadow registers and ring nodes, then commits    the core keeps running and takes the default
 (``ring_rst_n``)    the defaults once                                           configuration at its next swap
 =================== =========================================================== =====================================================
@@ -607,7 +613,7 @@ ring                resets the shadow registers and ring nodes, then commits    
 Because the refresh request is a level held until satisfied, a core reset of
 any length gets a fresh commit.
 
-``lane_tready`` cannot rise sooner than 576 ``clk`` cycles after ``rst_n``
+``lane_tready`` cannot rise sooner than 578 ``clk`` cycles after ``rst_n``
 rises: two for the synchronizer, 64 for the stretch, and 512 for the bank
 clear, which writes the 256 rows in alternate cycles. The refresh copy takes a
 few ``ring_clk`` cycles and usually ends first. The design as built rises 590
