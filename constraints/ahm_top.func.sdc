@@ -78,8 +78,9 @@ if {[llength $lockup_latches]} {
     set_false_path -setup -from $lockup_latches
 }
 
-# rst_n asserts asynchronously. It reaches the clears of the reset
-# synchronizers and gates lane_tready and res_tvalid at the ports, so it is
+# rst_n asserts asynchronously and reaches only the clears of the reset
+# synchronizers. Through the core's synchronizer it reaches the registers
+# that close lane_tready and res_tvalid at the next clk edge, so it is
 # bounded to one clk period and has no hold check.
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

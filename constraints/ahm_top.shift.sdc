@@ -59,9 +59,10 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring -max $budget [get_ports {scan_out[7]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 
-# rst_n asserts asynchronously. It reaches the clears of the reset
-# synchronizers and gates lane_tready and res_tvalid at the ports, so it is
-# bounded to one clk period and has no hold check.
+# rst_n asserts asynchronously and reaches only the clears of the reset
+# synchronizers. Through the core's synchronizer it reaches the registers
+# that close lane_tready and res_tvalid at the next clk edge, so it is
+# bounded to one shift period and has no hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -81,11 +81,16 @@ Findings
        that the design drops, and ``res_tvalid`` keeps offering words until
        the reset pipeline reaches the statistics partition.
      - High
-     - The asynchronously asserted core reset forces ``lane_tready`` and
-       ``res_tvalid`` low at the top ports from the cycle in which it falls.
+     - The synchronized core reset clears the registers behind
+       ``lane_tready`` and ``res_tvalid`` at edge c+1, ahead of the reset
+       pipeline. The transfer at c+1 completes on both sides and is lost
+       with the reset, and none follows until the core is ready again or a
+       new pass streams. Both ports change only on ``clk`` edges.
      - ``r5_r6_s4_resets`` (``rst_n`` asserted just after an edge with
-       ``lane_tvalid`` and ``res_tready`` high, no handshake from the next
-       edge on)
+       ``lane_tvalid`` and ``res_tready`` high, and core resets of 0.3 ns
+       and of 0.7 to 3.3 cycles at three phases in lane and result streams;
+       no handshake from edge c+2 until ``lane_tready`` rises, no sooner than
+       578 cycles after the release, and no port change between edges)
    * - R7
      - Healthy antennas at 100 and antennas 0 and 1 at 0. The clipped corner
        window {0, 0, 100, 100} cannot flag antenna 0 under any choice of
@@ -202,7 +207,7 @@ make signoff 6 (``runs/make_signoff_6.rst``).
    * - M4
      - A clip in the first write after reset.
      - Low
-     - Handled by the specification. ``lane_tready`` rises at least 576
+     - Handled by the specification. ``lane_tready`` rises at least 578
        cycles after reset, and the first writes are the bank clear (M2).
      - ``clip`` bench run (reset, then clipped traffic)
    * - M5

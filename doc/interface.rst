@@ -52,8 +52,13 @@ port            dir width clock        side  budget     meaning
 =============== === ===== ============ ===== ========== ========================================
 
 Both resets are asserted asynchronously and released through a synchronizer.
-``lane_tready`` and ``res_tvalid`` are low from the cycle in which ``rst_n``
-falls. In ``shift`` every clock runs at 100 MHz and the scan ports carry the
+``lane_tready`` and ``res_tvalid`` come from registers and change only on
+``clk`` edges. Both fall at the first ``clk`` edge after ``rst_n`` falls, or
+at the second where ``rst_n`` falls just before an edge, and a transfer at
+that edge completes and is lost with the reset, like the beats and words
+already inside. From then on ``lane_tready`` stays low until the core is
+ready again, no sooner than 578 cycles after ``rst_n`` rises, and
+``res_tvalid`` stays low until a new pass offers its first word. In ``shift`` every clock runs at 100 MHz and the scan ports carry the
 eight top-level chains.
 
 Slice ports
@@ -242,7 +247,9 @@ node  reg  name                access reset   contents
                                               last word of the pass is transferred
 5     1    ``OVERRUN_COUNT``   R      0       passes aborted, dropped or unclean
 5     2    ``PASS_CYCLES_LO``  R      0       length of the last pass, bits 7:0
-5     3    ``PASS_CYCLES_HI``  R      0       bits 15:8
+5     3    ``PASS_CYCLES_HI``  R      0       bits 15:8 of the copy that the last read of
+                                              ``PASS_CYCLES_LO`` returned; 0 after a ring
+                                              reset until the first such read
 ===== ==== =================== ====== ======= ===============================================
 
 Requests that meet
@@ -355,9 +362,11 @@ must accept each of them.
      -
    * - ``rst_n`` falling in a cycle with ``lane_tvalid`` or ``res_tvalid``
        high
-     - No transfer completes in that cycle, nor later until the core is
-       ready again. A beat offered then is not taken and stays offered under
-       the AXI4-Stream rules.
+     - A transfer at the next ``clk`` edge completes on both sides and is
+       lost with the reset. No transfer completes after it until the core is
+       ready again (lane port) or a new pass streams (result port). A beat
+       offered then is not taken and stays offered under the AXI4-Stream
+       rules.
      -
 
 An example of the commit row: ``OUTLIER_MULT`` is written to 8 and

@@ -559,9 +559,11 @@ clock        source      period                                   used in
 domain. Each is synchronized at the top with asynchronous assertion and
 synchronous release. The core reset is stretched to at least 64 ``clk``
 cycles after its release is synchronized, then reaches the partitions through
-a register pipeline as a synchronous reset. While ``rst_n`` is low,
-``lane_tready`` and ``res_tvalid`` are forced low at the ports, from the cycle
-in which it falls.
+a register pipeline as a synchronous reset. The synchronized reset also
+clears the registers behind ``lane_tready`` and ``res_tvalid`` at the first
+``clk`` edge after ``rst_n`` falls, ahead of the pipeline, and a flag holds
+the result port closed until the pipelined reset reaches it (interface
+document, Top ports).
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~

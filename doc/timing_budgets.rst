@@ -197,11 +197,12 @@ clock latencies ignored and no hold check. In ``shift`` both clocks run at
 10 ns and the bound is 10 ns.
 
 ``rst_n`` and ``ring_rst_n`` assert asynchronously and are bounded the same
-way, each to one period of its own clock. ``rst_n`` also closes
-``lane_tready`` and ``res_tvalid`` at the ports from the cycle in which it
-falls, so its bound counts the output budget of those ports too. In ``func``
-this leaves 943 - 425 = 518 ps from the ``rst_n`` pin through the gate to
-``res_tvalid``.
+way, each to one period of its own clock. They reach only the clears of
+reset synchronizers. Through the core's synchronizer, ``rst_n`` reaches the
+registers behind ``lane_tready`` and ``res_tvalid``, which close at the
+first ``clk`` edge after it falls, so its bound of 943 ps in ``func`` runs
+from the ``rst_n`` pin to those registers, setup time included. The ports
+themselves are driven by registers and carry their own output budgets.
 
 Shift mode
 ----------

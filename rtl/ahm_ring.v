@@ -40,6 +40,7 @@ module ahm_ring (
     wire [8:0]  top_status;
     wire [99:0] slice_status;
     wire [32:0] stats_status;
+    reg  [7:0]  pass_cycles_high;
 
     ahm_cdc_status_ring #(.WIDTH(9)) u_top_status (
         .ring_clk    (ring_clk),
@@ -130,10 +131,11 @@ module ahm_ring (
         end
     endgenerate
 
-    assign node_registers[383:320] = {32'd0, stats_status[31:0]};
+    assign node_registers[383:320] = {32'd0, pass_cycles_high, stats_status[23:0]};
 
     // nodes
     wire [55:0] node_byte;
+    wire [5:0]  read_strobe;
     wire [5:0]  write_strobe;
     wire [17:0] write_address;
     wire [47:0] write_data;
@@ -149,6 +151,7 @@ module ahm_ring (
                 .byte_in       (node_byte[8*node +: 8]),
                 .registers     (node_registers[64*node +: 64]),
                 .byte_out      (node_byte[8*node+8 +: 8]),
+                .read_strobe   (read_strobe[node]),
                 .write_strobe  (write_strobe[node]),
                 .write_address (write_address[3*node +: 3]),
                 .write_data    (write_data[8*node +: 8])
@@ -156,12 +159,22 @@ module ahm_ring (
         end
     endgenerate
 
+    // A read of PASS_CYCLES_LO takes the high byte of the same copy, which
+    // the next read of PASS_CYCLES_HI returns.
+    always @(posedge ring_clk) begin
+        if (!rst_n) begin
+            pass_cycles_high <= 8'd0;
+        end else if (read_strobe[5] && write_address[17:15] == 3'd2) begin
+            pass_cycles_high <= stats_status[31:24];
+        end
+    end
+
     assign ring_out = node_byte[55:48];
     assign config_write = write_strobe[0];
     assign config_address = write_address[2:0];
     assign config_data = write_data[7:0];
 
-    // nodes 1 to 5 have no writable register
-    wire unused_node_writes = ^{write_strobe[5:1], write_address[17:3], write_data[47:8]};
+    // nodes 1 to 5 have no writable register, and only node 5 latches a read
+    wire unused_node_writes = ^{write_strobe[5:1], write_address[14:3], write_data[47:8], read_strobe[4:0]};
 
 endmodule

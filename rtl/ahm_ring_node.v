@@ -1,8 +1,9 @@
 // One node of the configuration ring. The node follows the frame position of
 // the byte stream (header, address, data) and passes every byte on after one
 // cycle. A read frame for this node leaves with the addressed register in
-// place of its data byte; a write frame strobes write_strobe while its data
-// byte is at the node input, so the register changes as the byte passes.
+// place of its data byte, and strobes read_strobe as the register is taken;
+// a write frame strobes write_strobe while its data byte is at the node
+// input, so the register changes as the byte passes.
 module ahm_ring_node #(
     parameter NODE = 0
 ) (
@@ -11,6 +12,7 @@ module ahm_ring_node #(
     input  wire [7:0]  byte_in,
     input  wire [63:0] registers,
     output reg  [7:0]  byte_out,
+    output wire        read_strobe,
     output wire        write_strobe,
     output wire [2:0]  write_address,
     output wire [7:0]  write_data
@@ -64,6 +66,7 @@ module ahm_ring_node #(
         end
     end
 
+    assign read_strobe = read_hit && defined;
     assign write_strobe = at_data && selected && write && defined;
     assign write_address = address[2:0];
     assign write_data = byte_in;

@@ -37,6 +37,7 @@ module ahm_top (
 );
 
     // resets
+    wire       core_sync_rst_n;
     wire       ring_sync_rst_n;
     wire       ring_logic_rst_n;
     wire       west_rst_n;
@@ -49,6 +50,7 @@ module ahm_top (
         .rst_n            (rst_n),
         .ring_clk         (ring_clk),
         .ring_rst_n       (ring_rst_n),
+        .core_sync_rst_n  (core_sync_rst_n),
         .ring_sync_rst_n  (ring_sync_rst_n),
         .ring_logic_rst_n (ring_logic_rst_n),
         .west_rst_n       (west_rst_n),
@@ -70,6 +72,7 @@ module ahm_top (
 
     ahm_top_lane_port u_lane_port (
         .clk              (clk),
+        .core_rst_n       (core_sync_rst_n),
         .rst_n            (west_rst_n),
         .scan_en          (scan_en),
         .slice_ready      (slice_ready),
@@ -88,9 +91,7 @@ module ahm_top (
         .beat_epoch       (beat_epoch)
     );
 
-    // The asynchronous rst_n closes both handshakes from the cycle it falls,
-    // before the synchronized reset has reached any register.
-    assign lane_tready = lanes_open & rst_n;
+    assign lane_tready = lanes_open;
 
     // lane crossbar, cycle 1
     wire [7:0]  cross_valid;
@@ -463,6 +464,7 @@ module ahm_top (
 
     ahm_top_result u_result (
         .clk          (clk),
+        .core_rst_n   (core_sync_rst_n),
         .rst_n        (east_rst_n),
         .scan_en      (scan_en),
         .stats_tdata  (stats_tdata),
@@ -477,7 +479,7 @@ module ahm_top (
         .alarm        (alarm)
     );
 
-    assign res_tvalid = result_valid & rst_n;
+    assign res_tvalid = result_valid;
 
     // status snapshots for ring nodes 0 and 5
     wire [8:0]  top_snapshot;

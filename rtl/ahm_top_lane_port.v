@@ -1,6 +1,7 @@
 // Lane and reference port registers (cycle 0), lane_tready and the slot epoch
 module ahm_top_lane_port (
     input  wire         clk,
+    input  wire         core_rst_n,
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire [3:0]   slice_ready,
@@ -44,16 +45,25 @@ module ahm_top_lane_port (
         beat_ref <= ref_tdata;
     end
 
+    // ready drives lane_tready. The synchronized core reset clears it at the
+    // first edge after rst_n falls, before the pipelined reset arrives, so
+    // that no pulse of rst_n, however short, reopens the port early.
+    always @(posedge clk) begin
+        if (!rst_n || !core_rst_n) begin
+            ready <= 1'b0;
+        end else begin
+            ready <= &slice_ready & config_refreshed;
+        end
+    end
+
     // Outside a beat, beat_epoch already shows the epoch of the next beat,
     // so it steps right after a slot-end beat.
     always @(posedge clk) begin
         if (!rst_n) begin
-            ready <= 1'b0;
             beat_valid <= 1'b0;
             beat_epoch <= 2'd0;
             epoch_count <= 2'd0;
         end else begin
-            ready <= &slice_ready & config_refreshed;
             beat_valid <= capture;
             beat_epoch <= epoch_count;
             if (capture && lane_tuser[64]) begin

@@ -4,6 +4,7 @@ module ahm_top_reset (
     input  wire       rst_n,
     input  wire       ring_clk,
     input  wire       ring_rst_n,
+    output wire       core_sync_rst_n,
     output wire       ring_sync_rst_n,
     output wire       ring_logic_rst_n,
     output wire       west_rst_n,
@@ -11,8 +12,6 @@ module ahm_top_reset (
     output wire       stats_rst_n,
     output wire [3:0] slice_rst_n
 );
-
-    wire core_sync_rst_n;
 
     ahm_reset_sync u_core_sync (
         .clk       (clk),

@@ -1,6 +1,7 @@
 // Result and alarm port registers, with a skid buffer on the result stream
 module ahm_top_result (
     input  wire        clk,
+    input  wire        core_rst_n,
     input  wire        rst_n,
     input  wire        scan_en,
 
@@ -27,8 +28,22 @@ module ahm_top_result (
 
     assign stats_tready = !skid_valid;
 
+    // The synchronized core reset closes the port at the first edge after
+    // rst_n falls. The partition's words keep coming until the pipelined
+    // reset gets here a few cycles later, so closing holds the port shut
+    // until then, and rst_n holds it until a new pass offers its first word.
+    reg closing;
+
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!core_rst_n) begin
+            closing <= 1'b1;
+        end else if (!rst_n) begin
+            closing <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || !core_rst_n || closing) begin
             result_valid <= 1'b0;
             result_last <= 1'b0;
             skid_valid <= 1'b0;

@@ -90,6 +90,18 @@ module ahm_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // A transfer at the first clk edge after rst_n falls still completes, and
+  // goes with the reset like the beats and words already inside. So a clk
+  // edge belongs to the reset if rst_n is low at it or fell since the edge
+  // before, even where a short pulse has already ended.
+  longint core_reset_fall_cycle = -1;
+
+  always @(negedge rst_n) core_reset_fall_cycle = cycle;
+
+  function automatic bit core_reset_edge();
+    return !rst_n || core_reset_fall_cycle == cycle;
+  endfunction
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 40) $display("BENCH FAIL: %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
@@ -168,7 +180,7 @@ module ahm_tb;
     bit           stalled;
 
     stalled = lane_tvalid && !lane_tready;
-    if (lane_tvalid && lane_tready && rst_n) accepted(lane_current.beat);
+    if (lane_tvalid && lane_tready && !core_reset_edge()) accepted(lane_current.beat);
 
     if (!stalled) begin
       if (!lane_pending && lane_queue.size() > 0) begin
@@ -209,7 +221,7 @@ module ahm_tb;
 
   // Once lane_tready has risen it stays high until the next core reset
   always @(posedge clk)
-    if (!rst_n) lane_ready_seen <= 1'b0;
+    if (core_reset_edge()) lane_ready_seen <= 1'b0;
     else if (lane_tready) lane_ready_seen <= 1'b1;
     else if (lane_ready_seen) fail("lane_tready fell after it had risen");
 
@@ -260,7 +272,7 @@ module ahm_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (!rst_n || !lane_ready_seen) begin
+    if (core_reset_edge() || !lane_ready_seen) begin
       stream_open = 0;
       previous_valid <= 0;
     end else begin
@@ -309,7 +321,7 @@ module ahm_tb;
   // The alarm vector is zero after reset and changes only in the cycle
   // after the last word of a pass
   always @(posedge clk) begin
-    if (!rst_n || !lane_ready_seen) begin
+    if (core_reset_edge() || !lane_ready_seen) begin
       alarm_known = 0;
     end else if (!alarm_known || cycle == alarm_due) begin
       if (alarm !== model.alarm)

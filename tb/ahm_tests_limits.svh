@@ -41,8 +41,7 @@
   // and the refresh commit after the reset loads them into the core.
   // lane_tready cannot rise before the release has passed its synchronizer,
   // the reset has been stretched by 64 cycles and every bank has written its
-  // 256 rows in alternate cycles, 1 + 64 + 511 cycles after rst_n rises.
-  localparam int READY_CYCLES_MIN = 1 + 64 + 511;
+  // 256 rows in alternate cycles (READY_CYCLES_MIN).
 
   task automatic reset_core_alone(int low_cycles);
     longint release_cycle;

@@ -2,23 +2,37 @@
 
   // Reset watch
 
-  // While rst_n is low, lane_tready and res_tvalid must be low, and no result
-  // word may pass until lane_tready rises again. ring_out must read zero from
-  // the second ring_clk edge of a ring reset, since its register clears on
-  // the first.
-  bit watch_resets = 0;
-  bit core_closed = 0;
-  bit ring_reset_seen = 0;
+  // lane_tready and res_tvalid change only on clk edges. From the second clk
+  // edge after rst_n falls, lane_tready stays low until the core is ready
+  // again, which is no sooner than READY_CYCLES_MIN cycles after rst_n rises,
+  // and res_tvalid stays low until lane_tready has risen, since no new pass
+  // can stream before. ring_out must read zero from the second ring_clk edge
+  // of a ring reset, since its register clears on the first.
+  localparam int READY_CYCLES_MIN = 2 + 64 + 512;
+
+  bit      watch_resets = 0;
+  bit      core_closed = 0;
+  bit      ring_reset_seen = 0;
+  longint  core_release_cycle = 0;
+  realtime last_clk_edge = 0;
+
+  always @(posedge rst_n) core_release_cycle = cycle;
+
+  always @(lane_tready or res_tvalid)
+    if (watch_resets && $realtime != last_clk_edge)
+      fail($sformatf("lane_tready %b or res_tvalid %b changed between clk edges", lane_tready, res_tvalid));
 
   always @(posedge clk) begin
-    if (watch_resets) begin
-      if (!rst_n && (lane_tready !== 1'b0 || res_tvalid !== 1'b0))
-        fail($sformatf("lane_tready %b and res_tvalid %b while rst_n is low", lane_tready, res_tvalid));
-      else if (core_closed && lane_tready !== 1'b1 && res_tvalid === 1'b1 && res_tready)
-        fail("result word taken after a core reset before lane_tready rose");
+    last_clk_edge = $realtime;
+    if (watch_resets && core_closed) begin
+      if (lane_tready !== 1'b0 && (!rst_n || cycle - core_release_cycle < READY_CYCLES_MIN))
+        fail($sformatf("lane_tready %b during a core reset, %0d cycles after rst_n rose",
+                       lane_tready, cycle - core_release_cycle));
+      if (res_tvalid !== 1'b0)
+        fail($sformatf("res_tvalid %b after a core reset before lane_tready rose", res_tvalid));
     end
-    if (!rst_n) core_closed <= 1'b1;
-    else if (lane_tready === 1'b1) core_closed <= 1'b0;
+    if (core_reset_edge()) core_closed <= 1'b1;
+    else if (lane_tready === 1'b1 && cycle - core_release_cycle >= READY_CYCLES_MIN) core_closed <= 1'b0;
   end
 
   always @(posedge ring_clk) begin
@@ -159,6 +173,66 @@
       end
     join
     flush_lanes();
+  endtask
+
+  // Short core resets in traffic. rst_n falls phase_ns after an edge that
+  // takes a beat, and with with_result also a result word, and rises low_ns
+  // later, with or without a clk edge inside the pulse. The watch above
+  // checks both handshakes through the reset and the scoreboard checks every
+  // word after it.
+  task automatic core_pulse_in_traffic(order_t order, real phase_ns, real low_ns, bit with_result);
+    lanes_stop = 0;
+    fork
+      lanes_until_stop(order);
+      begin
+        do @(posedge clk);
+        while (!(lane_tvalid && lane_tready && (!with_result || (res_tvalid && res_tready))));
+        #(phase_ns);
+        assert_core_reset();
+        #(low_ns);
+        rst_n = 1'b1;
+        wait_ready();
+        repeat (30) @(posedge clk);
+        lanes_stop = 1;
+      end
+    join
+    flush_lanes();
+  endtask
+
+  // PASS_CYCLES_HI returns the high byte latched by the last read of
+  // PASS_CYCLES_LO, through a new pass and a core reset, and zero after a
+  // ring reset until the first PASS_CYCLES_LO read
+  task automatic pass_cycles_latch(order_t order);
+    int low;
+    int high;
+    int latched;
+    send_clean_slot(order, 3);
+    wait_pass();
+    wait_status();
+    ring_read(5, 2, low);
+    ring_read(5, 3, latched);
+    if (latched == 0) fail("PASS_CYCLES_HI is zero after a pass");
+    ring_read(5, 2, low);
+    send_clean_slot(order, 3);
+    wait_pass();
+    wait_status();
+    core_pulse_in_traffic(order, 0.4, 2.0, 0);
+    wait_status();
+    ring_expect(5, 3, latched);
+    ring_expect(5, 2, 0);
+    ring_expect(5, 3, 0);
+    send_clean_slot(order, 3);
+    wait_pass();
+    pulse_ring_reset(4);
+    repeat (40) @(posedge ring_clk);
+    ring_expect(0, 5, 0, 1);
+    model.commit(shadow);
+    model_other_phase.commit(shadow);
+    wait_status();
+    ring_expect(5, 3, 0);
+    ring_read(5, 2, low);
+    ring_read(5, 3, high);
+    if (high == 0) fail("PASS_CYCLES_HI is zero after a PASS_CYCLES_LO read of a pass");
   endtask
 
   // Core reset alone with idle lanes, with the ready bits read while rst_n is
@@ -382,13 +456,18 @@
 
   // R5, R6 and S4: resets alone
 
+  // phases after a clk edge and lengths of the short core resets, 0.3 ns and
+  // 0.7, 1.2, 1.5, 2.2 and 3.3 cycles
+  real pulse_phase_ns [3] = '{0.1, 0.4, 0.8};
+  real pulse_low_ns [6] = '{0.3, 0.66, 1.13, 1.41, 2.07, 3.11};
+
   task automatic test_r5_r6_s4_resets();
     order_t order = stim.legal_order();
     config_t first = '{width: 6, mult: 4, floor: 6, mask: 'h1b};
     config_t second;
     config_t third;
     config_t fourth;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 300000;
     stim.faulty();
     reset_all();
     watch_resets = 1;
@@ -473,6 +552,20 @@
     // ready bits through core resets at spread phases
     for (int k = 0; k < 8; k++) core_reset_keeps_status(7 * k + 3, k % SLICES);
     check_status();
+
+    // short core resets at several phases and lengths, in a lane stream
+    // and in a result stream
+    foreach (pulse_low_ns[k]) begin
+      core_pulse_in_traffic(order, pulse_phase_ns[k % 3], pulse_low_ns[k], 0);
+      if (k < 4) begin
+        send_re(order, 0, 1, 1);
+        core_pulse_in_traffic(order, pulse_phase_ns[(k + 1) % 3], pulse_low_ns[k], 1);
+      end
+    end
+    send_clean_slot(order, 3);
+    wait_pass();
+    check_status();
+    pass_cycles_latch(order);
   endtask
 
   // R7: windows at the panel edges

@@ -106,10 +106,12 @@ spread_pins [lsearch -all -inline -not [ports_matching {res_* alarm*}] res_tvali
 spread_pins [ports_matching {ring_clk ring_rst_n ring_in*}] north 4 24 $pin_layer_vertical
 spread_pins [ports_matching {ring_out*}] north [expr {$width - 24}] [expr {$width - 4}] $pin_layer_vertical
 
-# rst_n closes lane_tready and res_tvalid within one cycle less their port
-# budgets, which no wire across the whole die meets. So it enters in the
-# middle of the north edge, and both handshake outputs leave at the north ends
-# of their edges, about half the die from it.
+# Through the core's reset synchronizer, rst_n must reach the registers
+# behind lane_tready and res_tvalid within one clk period, and the
+# synchronizer's release must reach them within one too. The two ports stand
+# at opposite ends of the die, so rst_n enters in the middle of the north edge
+# and both handshake outputs leave at the north ends of their edges, about
+# half the die from it.
 spread_pins rst_n north [expr {$width / 2 - 0.5}] [expr {$width / 2 + 0.5}] $pin_layer_vertical
 spread_pins lane_tready west [expr {$height - 4}] [expr {$height - 3}] $pin_layer_horizontal
 
