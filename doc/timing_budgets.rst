@@ -82,13 +82,15 @@ figure as the partition's constraints do: for an input, the latest arrival at
 the leaf pin that drives the partition's pin, less the partition's mean late
 clock arrival at its own registers; for an output, the period plus the mean
 early clock arrival, less the setup uncertainty and the earliest required time
-at the leaf pins outside. On the layouts of release 1.2, 71 buses of the five
-partition instances were past 150 ps in ``func``, and three in ``shift``. No
-hold figure was below 0 ps.
+at the leaf pins outside. On the top's layout of release 1.4 (make signoff
+7, commit cc05093), 24 buses of the slice and 27 of the statistics partition
+are past 150 ps in ``func`` at some instance, and one of each in ``shift``.
+No hold figure is below 0 ps.
 
 The top's registers for these ports do not stand beside the partitions.
-``scripts/boundary_causes.tcl`` traces the worst pin of each bus to its
-register:
+``scripts/boundary_causes.tcl`` traced the worst pin of each bus to its
+register on the layout of release 1.2 (``runs/metal_respin_1.rst``), and the
+later layouts place them alike:
 
 * The transport registers of all four slices sit together in the north strip
   over ``u_slice0``, near the lane ports. ``u_slice2`` and ``u_slice3`` are
@@ -111,77 +113,88 @@ register:
   between -85 and +3 ps. It helps the inputs and costs the outputs up to 49 ps
   (``u_slice0/rb_data``), past the 30 ps that the derivation allowed.
 
-The base layouts are kept, so each bus past its budget takes the largest
-figure over the four slices (or ``u_stats``) and the three revisions of the
-top, plus 10 ps, rounded up to 10 ps. The 10 ps cover small changes in the
-top's extraction; the driving cell's delay, which sign-off adds after the
-budget, is further margin. The budgets stand in
-``constraints/LEVEL.MODE.restated.sdc``, which sign-off reads after the
-layout's constraints for every revision of the partition, and in the
-``[[timing.port]]`` entries of its configuration. The layouts themselves
-are still built against 150 ps.
+The partitions' layouts are kept, so each bus past 150 ps (3 ns in
+``shift``) takes the largest figure over the four slices (or ``u_stats``) on
+the base top's layout, plus 10 ps, rounded up to 10 ps. The revised tops
+keep the base top's own layout, and their figures differ from its figures by
+far less than those 10 ps, which also cover small changes in the top's
+extraction; the driving cell's delay, which sign-off adds after the budget,
+is further margin. ``scripts/restate_budgets.py`` writes the budgets from the
+flat timing tables into ``constraints/LEVEL.MODE.restated.sdc``, which
+sign-off reads after the layout's constraints for every revision of the
+partition, and into the ``[[timing.port]]`` entries of its configuration.
+The layouts themselves are still built against 150 ps. Every new top layout
+moves these figures, so the budgets are measured again and the partitions
+signed off again against them.
 
 ============================ ============ ======= ========
 bus (slice)                  direction    mode    ps
 ============================ ============ ======= ========
-``cfg_subband_width``        input        func    180
-``lane_antenna``             input        func    440
+``cfg_subband_width``        input        func    190
+``lane_antenna``             input        func    430
 ``lane_beat``                input        func    170
-``lane_clip``                input        func    450
-``lane_i``                   input        func    450
+``lane_clip``                input        func    390
+``lane_epoch``               input        func    200
+``lane_i``                   input        func    460
 ``lane_null``                input        func    390
-``lane_q``                   input        func    460
-``lane_ref``                 input        func    230
-``lane_slot_end``            input        func    170
-``lane_valid``               input        func    430
-``rb_req``                   input        func    190
-``rst_n``                    input        func    190
-``scan_in``                  input        func    550
-``scan_in``                  input        shift   3,240
-``rb_data``                  output       func    420
-``rb_epoch``                 output       func    360
-``rb_last``, ``rb_valid``    output       func    290
-``scan_out``                 output       func    390
-``stat_drop_count``          output       func    340
-``stat_hazard_count``        output       func    330
-``stat_ready``               output       func    320
+``lane_q``                   input        func    480
+``lane_ref``                 input        func    190
+``lane_slot_end``            input        func    210
+``lane_symbol_end``          input        func    180
+``lane_valid``               input        func    370
+``rb_req``                   input        func    210
+``rb_req_epoch``             input        func    230
+``rst_n``                    input        func    210
+``scan_in``                  input        func    570
+``scan_in``                  input        shift   3,250
+``rb_data``                  output       func    390
+``rb_epoch``                 output       func    290
+``rb_last``                  output       func    250
+``rb_valid``                 output       func    280
+``scan_out``                 output       func    380
+``stat_drop_count``          output       func    220
+``stat_hazard_count``        output       func    210
+``stat_ready``               output       func    310
 ============================ ============ ======= ========
 
 ============================ ============ ======= ========
 bus (statistics partition)   direction    mode    ps
 ============================ ============ ======= ========
-``cfg_metric_mask``          input        func    430
-``cfg_outlier_floor``        input        func    420
-``cfg_outlier_mult``         input        func    460
-``cfg_swap``                 input        func    370
-``cfg_swap_epoch``           input        func    430
-``rb0_data``                 input        func    490
-``rb0_epoch``                input        func    450
-``rb0_last``                 input        func    400
-``rb0_valid``                input        func    390
+``cfg_metric_mask``          input        func    360
+``cfg_outlier_floor``        input        func    480
+``cfg_outlier_mult``         input        func    440
+``cfg_swap``                 input        func    260
+``cfg_swap_epoch``           input        func    390
+``rb0_data``                 input        func    520
+``rb0_epoch``                input        func    410
+``rb0_last``                 input        func    430
+``rb0_valid``                input        func    420
 ``rb1_data``                 input        func    510
 ``rb1_epoch``                input        func    320
-``rb1_last``                 input        func    380
-``rb1_valid``                input        func    360
+``rb1_last``                 input        func    270
+``rb1_valid``                input        func    340
 ``rb2_data``                 input        func    430
 ``rb2_epoch``                input        func    320
 ``rb2_last``                 input        func    290
 ``rb2_valid``                input        func    280
-``rb3_data``                 input        func    340
-``scan_in``                  input        func    380
-``rb_req``                   output       func    340
-``rb_req_epoch``             output       func    310
-``res_tvalid``               output       func    230
-``scan_out``                 output       func    420
-``scan_out``                 output       shift   4,950
+``rb3_data``                 input        func    320
+``res_tready``               input        func    190
+``scan_in``                  input        func    410
+``alarm``                    output       func    200
+``rb_req``                   output       func    420
+``rb_req_epoch``             output       func    370
+``res_tdata``                output       func    180
+``res_tlast``                output       func    170
+``res_tvalid``               output       func    160
+``scan_out``                 output       func    520
+``scan_out``                 output       shift   5,050
 ============================ ============ ======= ========
 
 With these budgets the slice's setup slack at SS stays +26.7 ps and the
-statistics partition's +40.8 ps on the release 1.2 layouts (sign-off's timing
-checks alone, and the whole sign-off of make signoff 6 on the same layouts),
-since the paths from these ports to the partitions' first
-registers are short. A later top must keep its registers within these
-budgets, or shorten them where it can.
+statistics partition's +40.8 ps on the partitions' layouts, which are those
+of release 1.2 (sign-off's timing checks alone on make signoff 7's layouts),
+since the paths from these ports to the partitions' first registers are
+short.
 
 Crossings and asynchronous inputs
 ---------------------------------

@@ -35,12 +35,12 @@ load_ff = 5.0
 [[timing.port]]
 name = "cfg_subband_width*"
 modes = ["func"]
-input_ns = [0.0, 0.180]
+input_ns = [0.0, 0.190]
 
 [[timing.port]]
 name = "lane_antenna*"
 modes = ["func"]
-input_ns = [0.0, 0.440]
+input_ns = [0.0, 0.430]
 
 [[timing.port]]
 name = "lane_beat"
@@ -50,12 +50,17 @@ input_ns = [0.0, 0.170]
 [[timing.port]]
 name = "lane_clip*"
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.390]
+
+[[timing.port]]
+name = "lane_epoch*"
+modes = ["func"]
+input_ns = [0.0, 0.200]
 
 [[timing.port]]
 name = "lane_i*"
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.460]
 
 [[timing.port]]
 name = "lane_null*"
@@ -65,82 +70,92 @@ input_ns = [0.0, 0.390]
 [[timing.port]]
 name = "lane_q*"
 modes = ["func"]
-input_ns = [0.0, 0.460]
+input_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = "lane_ref*"
 modes = ["func"]
-input_ns = [0.0, 0.230]
+input_ns = [0.0, 0.190]
 
 [[timing.port]]
 name = "lane_slot_end"
 modes = ["func"]
-input_ns = [0.0, 0.170]
+input_ns = [0.0, 0.210]
+
+[[timing.port]]
+name = "lane_symbol_end"
+modes = ["func"]
+input_ns = [0.0, 0.180]
 
 [[timing.port]]
 name = "lane_valid*"
 modes = ["func"]
-input_ns = [0.0, 0.430]
+input_ns = [0.0, 0.370]
 
 [[timing.port]]
 name = "rb_data*"
 modes = ["func"]
-output_ns = [0.0, 0.420]
+output_ns = [0.0, 0.390]
 
 [[timing.port]]
 name = "rb_epoch*"
 modes = ["func"]
-output_ns = [0.0, 0.360]
+output_ns = [0.0, 0.290]
 
 [[timing.port]]
 name = "rb_last"
 modes = ["func"]
-output_ns = [0.0, 0.290]
+output_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = "rb_req"
 modes = ["func"]
-input_ns = [0.0, 0.190]
+input_ns = [0.0, 0.210]
+
+[[timing.port]]
+name = "rb_req_epoch*"
+modes = ["func"]
+input_ns = [0.0, 0.230]
 
 [[timing.port]]
 name = "rb_valid"
 modes = ["func"]
-output_ns = [0.0, 0.290]
+output_ns = [0.0, 0.280]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.190]
+input_ns = [0.0, 0.210]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.550]
+input_ns = [0.0, 0.570]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.390]
+output_ns = [0.0, 0.380]
 
 [[timing.port]]
 name = "stat_drop_count*"
 modes = ["func"]
-output_ns = [0.0, 0.340]
+output_ns = [0.0, 0.220]
 
 [[timing.port]]
 name = "stat_hazard_count*"
 modes = ["func"]
-output_ns = [0.0, 0.330]
+output_ns = [0.0, 0.210]
 
 [[timing.port]]
 name = "stat_ready"
 modes = ["func"]
-output_ns = [0.0, 0.320]
+output_ns = [0.0, 0.310]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 3.240]
+input_ns = [0.0, 3.250]
 
 
 # modes

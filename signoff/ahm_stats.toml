@@ -32,49 +32,54 @@ load_ff = 5.0
 
 # budgets restated from the top's layout, in the timing budgets document
 [[timing.port]]
+name = "alarm*"
+modes = ["func"]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
 name = "cfg_metric_mask*"
 modes = ["func"]
-input_ns = [0.0, 0.430]
+input_ns = [0.0, 0.360]
 
 [[timing.port]]
 name = "cfg_outlier_floor*"
 modes = ["func"]
-input_ns = [0.0, 0.420]
+input_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = "cfg_outlier_mult*"
 modes = ["func"]
-input_ns = [0.0, 0.460]
+input_ns = [0.0, 0.440]
 
 [[timing.port]]
 name = "cfg_swap"
 modes = ["func"]
-input_ns = [0.0, 0.370]
+input_ns = [0.0, 0.260]
 
 [[timing.port]]
 name = "cfg_swap_epoch*"
 modes = ["func"]
-input_ns = [0.0, 0.430]
+input_ns = [0.0, 0.390]
 
 [[timing.port]]
 name = "rb0_data*"
 modes = ["func"]
-input_ns = [0.0, 0.490]
+input_ns = [0.0, 0.520]
 
 [[timing.port]]
 name = "rb0_epoch*"
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.410]
 
 [[timing.port]]
-name = "rb0_last*"
+name = "rb0_last"
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.430]
 
 [[timing.port]]
-name = "rb0_valid*"
+name = "rb0_valid"
 modes = ["func"]
-input_ns = [0.0, 0.390]
+input_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = "rb1_data*"
@@ -87,14 +92,14 @@ modes = ["func"]
 input_ns = [0.0, 0.320]
 
 [[timing.port]]
-name = "rb1_last*"
+name = "rb1_last"
 modes = ["func"]
-input_ns = [0.0, 0.380]
+input_ns = [0.0, 0.270]
 
 [[timing.port]]
-name = "rb1_valid*"
+name = "rb1_valid"
 modes = ["func"]
-input_ns = [0.0, 0.360]
+input_ns = [0.0, 0.340]
 
 [[timing.port]]
 name = "rb2_data*"
@@ -107,49 +112,64 @@ modes = ["func"]
 input_ns = [0.0, 0.320]
 
 [[timing.port]]
-name = "rb2_last*"
+name = "rb2_last"
 modes = ["func"]
 input_ns = [0.0, 0.290]
 
 [[timing.port]]
-name = "rb2_valid*"
+name = "rb2_valid"
 modes = ["func"]
 input_ns = [0.0, 0.280]
 
 [[timing.port]]
 name = "rb3_data*"
 modes = ["func"]
-input_ns = [0.0, 0.340]
+input_ns = [0.0, 0.320]
 
 [[timing.port]]
 name = "rb_req"
 modes = ["func"]
-output_ns = [0.0, 0.340]
+output_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = "rb_req_epoch*"
 modes = ["func"]
-output_ns = [0.0, 0.310]
+output_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "res_tdata*"
+modes = ["func"]
+output_ns = [0.0, 0.180]
+
+[[timing.port]]
+name = "res_tlast"
+modes = ["func"]
+output_ns = [0.0, 0.170]
+
+[[timing.port]]
+name = "res_tready"
+modes = ["func"]
+input_ns = [0.0, 0.190]
 
 [[timing.port]]
 name = "res_tvalid"
 modes = ["func"]
-output_ns = [0.0, 0.230]
+output_ns = [0.0, 0.160]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.380]
+input_ns = [0.0, 0.410]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.420]
+output_ns = [0.0, 0.520]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 4.950]
+output_ns = [0.0, 5.050]
 
 
 # modes
