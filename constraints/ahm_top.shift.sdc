@@ -60,9 +60,9 @@ set_output_delay {*}$ring -max $budget [get_ports {scan_out[7]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 
 # rst_n asserts asynchronously and reaches only the clears of the reset
-# synchronizers. Through the core's synchronizer it reaches the registers
-# that close lane_tready and res_tvalid at the next clk edge, so it is
-# bounded to one shift period and has no hold check.
+# synchronizers, so it is bounded to one shift period and has no hold check. The
+# core synchronizer's output, cleared with it, is timed on to the registers
+# that close lane_tready and res_tvalid as a clk path from its register.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

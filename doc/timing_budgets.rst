@@ -211,11 +211,15 @@ clock latencies ignored and no hold check. In ``shift`` both clocks run at
 
 ``rst_n`` and ``ring_rst_n`` assert asynchronously and are bounded the same
 way, each to one period of its own clock. They reach only the clears of
-reset synchronizers. Through the core's synchronizer, ``rst_n`` reaches the
-registers behind ``lane_tready`` and ``res_tvalid``, which close at the
-first ``clk`` edge after it falls, so its bound of 943 ps in ``func`` runs
-from the ``rst_n`` pin to those registers, setup time included. The ports
-themselves are driven by registers and carry their own output budgets.
+reset synchronizers. The core synchronizer's output falls with ``rst_n`` and
+reaches the registers behind ``lane_tready`` and ``res_tvalid``, which sample
+it at the next ``clk`` edge. Timing does not follow the clear through that
+register, so the wire from it to those registers is timed as a ``clk`` path
+from the register. In make signoff 7 the synchronizer stands beside the pin,
+and the paths on from its register take 235 ps (lane port) to 440 ps
+(result port) at SS, so a fall is seen at the first edge after it, or at the
+second where it comes within about 500 ps before an edge. The ports are driven by registers and carry their own output
+budgets.
 
 Shift mode
 ----------

@@ -124,7 +124,7 @@ reason = "each lane carries 12-bit I in bits 11:0 and 12-bit Q in bits 27:16 of 
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously into the reset synchronizers of its domain and is released two clocks later; the lane and result port registers take the core synchronizer's output at the next clk edge, within the one-period bound on rst_n"
+reason = "each reset asserts asynchronously into the reset synchronizers of its domain and is released two clocks later; the lane and result port registers sample the core synchronizer's output at the next clk edge, a clk path from its register"
 
 [[crossing]]
 scheme = "reset"
