@@ -199,7 +199,7 @@ diff -ruN a/rtl/ahm_slice_status.v b/rtl/ahm_slice_status.v
 diff -ruN a/tb/ahm_tb.sv b/tb/ahm_tb.sv
 --- a/tb/ahm_tb.sv
 +++ b/tb/ahm_tb.sv
-@@ -226,7 +226,8 @@
+@@ -238,7 +238,8 @@
      bit same = (model.top_drop_count == model_other_phase.top_drop_count);
      for (int s = 0; s < SLICES; s++)
        same &= (model.drop_count[s] == model_other_phase.drop_count[s]) &&
@@ -209,7 +209,7 @@ diff -ruN a/tb/ahm_tb.sv b/tb/ahm_tb.sv
      foreach (p0.words[a]) same &= (p0.words[a] == p1.words[a]);
      if (!same) fail("test stream gives different results at the two read phases");
    endfunction
-@@ -555,7 +556,7 @@
+@@ -567,7 +568,7 @@
      for (int s = 0; s < SLICES; s++) begin
        ring_expect(1 + s, 0, model.saturate8(model.drop_count[s]));
        ring_expect(1 + s, 1, model.saturate8(model.hazard_count[s]));
@@ -218,7 +218,7 @@ diff -ruN a/tb/ahm_tb.sv b/tb/ahm_tb.sv
        ring_expect(1 + s, 3, 1, 1);
      end
      ring_expect(5, 0, model.saturate8(model.pass_count));
-@@ -583,6 +584,7 @@
+@@ -595,6 +596,7 @@
    `include "ahm_tb_tests.svh"
    `include "ahm_tests_review.svh"
    `include "ahm_tests_limits.svh"
