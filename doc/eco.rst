@@ -363,10 +363,10 @@ register                            leaf              chain ahead of
 
 The slice's chains 4 to 7 grow from 612, 613, 612 and 613 flops to 614,
 615, 614 and 618, and ``scan_chains.txt`` carries the new lengths and
-parities. The six leaves that gain sinks gain 0.5 to 5.7 fF, and
-the clock reaches their other sinks 0.4 to 10.9 ps later at SS (make
-signoff 6, ``make check-clock-leaves``); the table is in
-``runs/make_signoff_6.rst``. The scan shift bench passes through
+parities. The six leaves that gain sinks gain 0.45 to 4.43 fF, and
+the clock reaches their other sinks 0.3 to 8.8 ps later at SS (make
+signoff 8, ``make check-clock-leaves``); the table is in
+``runs/make_signoff_8.rst``. The scan shift bench passes through
 every chain of the slice and of the metal-only top, whose chains 4, 5 and 6
 grow from 3,337, 3,341 and 6,345 flops to 3,345, 3,349 and 6,373.
 
@@ -384,9 +384,8 @@ differs). At the top the same ten layers differ, inside the
 four slices, and the top's own M7 and V6 are equal.
 
 ``runs/ahm_slice_metal.png`` draws the shapes that differ on V1 to M6 over
-the base slice (``scripts/image_metal.py`` on the two slices' GDS, 6,421
-shapes). Drawn again from make signoff 6's files (commit 2bd1e3c), it is
-the committed picture byte for byte.
+the base slice (``scripts/image_metal.py`` on the two slices' GDS of make
+signoff 8, commit 61680d9, 6,416 shapes).
 
 Timing
 ~~~~~~
@@ -394,28 +393,30 @@ Timing
 The metal-only revision is held to the same limits, in both modes, and its
 slice to the restated port budgets (timing budgets document). Setup at SS
 and hold at FF from each level's sign-off and from flat timing of the top
-(make signoff 6, release 1.3, commit 2bd1e3c):
+(make signoff 8, release 1.4, commit 61680d9):
 
 ================= ================== ================== ==================
 level             base               all-layer          metal-only
 ================= ================== ================== ==================
-slice             +26.7 / +10.1 ps   +26.7 / +10.1 ps   +4.8 / +8.9 ps
-top               +26.4 / +12.8 ps   +26.4 / +12.8 ps   +26.4 / +12.8 ps
-flat, inside      +26.7 / +10.1 ps   +26.7 / +10.1 ps   +4.8 / +8.9 ps
-flat, top ports   +26.4 / +12.8 ps   +26.4 / +12.8 ps   +26.4 / +12.8 ps
+slice             +26.7 / +10.1 ps   +26.7 / +10.1 ps   +26.7 / +9.0 ps
+top               +34.6 / +13.0 ps   +34.6 / +13.0 ps   +34.6 / +13.0 ps
+flat, inside      +26.7 / +10.1 ps   +26.7 / +10.1 ps   +26.7 / +9.0 ps
+flat, top ports   +34.6 / +13.0 ps   +34.6 / +13.0 ps   +34.6 / +13.0 ps
 ================= ================== ================== ==================
 
 The slice's worst path through the spares is the count's look-ahead carry,
 ``stat_clip_count[2]`` to ``stat_clip_count[6]``, through six spares in
-four groups (+4.8 ps at SS; +18.6 ps in release 1.2, before its wires were
-routed again with the clear's). The write enable gates keep +23.0 ps of
-hold at the macro pins at FF. In release 1.2 flat timing of the metal-only
+four groups (+27.4 ps at SS in the flow's report of make signoff 8). The
+places where new loads join base nets are chosen by estimated arrival,
+which counts the slice's ports at their restated budgets, so the wires
+follow the budgets; with those of release 1.4 the change routes 139 nets
+again. The write enable gates keep +23.8 ps of hold at the macro pins at
+FF. In release 1.2 flat timing of the metal-only
 top missed setup by 7.0 ps on the clear of the count, since the reset
 reached the slice from the top's reset pipeline later than the slice's
 150 ps input budget assumed and then crossed three groups (510 ps). After
-the respin that path no longer binds: on the same layout, the development
-run of ``runs/metal_respin_1.rst`` measured it at +77.8 ps, and the slice's
-reset input is timed at its restated 190 ps.
+the respin that path no longer binds, and the slice's reset input is timed
+at its restated 210 ps.
 
 The top
 ~~~~~~~

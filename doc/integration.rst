@@ -17,17 +17,15 @@ and each slice counts it in ``CLIP_COUNT`` (register 2 of ring nodes 1 to
 ``ahm_top_eco``) adds 54 cells to each slice (the change's 53 and one hold
 delay cell), removes 13 that were left without loads and moves none. The
 metal-only clipping revision (``ahm_slice_metal`` under ``ahm_top_metal``)
-wires the same change from 94 of the slice's spare cells and changes only
+wires the same change from 96 of the slice's spare cells and changes only
 metal and vias. The top's own layout is the same file in all three
 revisions.
 
-The metal-only revision is ready for integration from release 1.3 (commit
-2bd1e3c, make signoff 6). Release 1.2's version missed setup in flat timing
-of the top by 7.0 ps on the clear of the clip count; the respin takes 96
-spares, ``ahm_slice_metal`` gives SIGNOFF PASS (setup +4.8 ps at SS, hold
-+8.9 ps at FF), and flat timing of ``ahm_top_metal`` passes in every mode
-and corner (setup +4.8 ps inside, +26.4 ps at the ports; hold +8.9 and
-+12.8 ps), all in the release run with its hand-off. The metal-only top's
+The metal-only revision is ready for integration (release 1.4, commit
+61680d9, make signoff 8): ``ahm_slice_metal`` gives SIGNOFF PASS (setup
++26.7 ps at SS, hold +9.0 ps at FF), and flat timing of ``ahm_top_metal``
+passes in every mode and corner (setup +26.7 ps inside, +34.6 ps at the
+ports; hold +9.0 and +13.0 ps), all in the release run with its hand-off. The metal-only top's
 own ``frozen`` row stays a ``tool:`` row, as for the all-layer top (below).
 It changes ten masks: M2, M3, M4, M5 and M6 and V1, V2, V3, V4 and V5,
 inside the four slices; every layer below V1, and the top's own M7 and V6,
@@ -37,12 +35,12 @@ Restated partition budgets
 --------------------------
 
 The partitions' port budgets are restated from the top's layout (timing
-budgets document): 46 buses of the slice and the statistics partition take
-more than 150 ps outside the partition, up to 550 ps in ``func`` (slice
-``scan_in``) and 4,950 ps in ``shift`` (statistics ``scan_out``), and the
-slice's ``rst_n`` takes 190 ps. Every revision of the partitions is signed
+budgets document): 51 buses of the slice and the statistics partition take
+more than 150 ps outside the partition, up to 570 ps in ``func`` (slice
+``scan_in``) and 5,050 ps in ``shift`` (statistics ``scan_out``), and the
+slice's ``rst_n`` takes 210 ps. Every revision of the partitions is signed
 off against them, and the boundary check of flat timing holds every pin of
-the three tops within them (least margin 7.2 ps, make signoff 6). They are
+the three tops within them (least margin 6.1 ps, make signoff 8). They are
 in ``constraints/ahm_slice.func.restated.sdc``, ``ahm_slice.shift``,
 ``ahm_stats.func`` and ``ahm_stats.shift``, which sign-off reads after the
 layout's constraints. The hand-off constraints of the partitions
@@ -157,17 +155,17 @@ is held by case analysis in both modes.
 ================== ========== ========== ========== ==========
 level              setup, SS  hold, FF   IR drop    power
 ================== ========== ========== ========== ==========
-``ahm_top``        +26.4 ps   +9.9 ps    0.63%      155.4 mW
+``ahm_top``        +34.6 ps   +13.0 ps   0.63%      155.4 mW
 ``ahm_slice``      +26.7 ps   +10.1 ps   0.53%      33.0 mW
 ``ahm_stats``      +40.8 ps   +7.7 ps    1.06%      15.6 mW
 ================== ========== ========== ========== ==========
 
 The margins are sign-off's, in ``func``, with 5% OCV and extracted
-parasitics, from make signoff 4 (release 1.1). The top is timed there on
+parasitics, from make signoff 8 (release 1.4). The top is timed there on
 the partitions' Liberty views. The top's thinnest paths start at the result
-port's ``res_tready`` (+26.4 ps into ``u_result``), so the 425 ps budget of
-that input is the one to keep; the lane inputs follow with 77 ps and more
-(``runs/ahm_top_timing_2.rst``). Power is the sign-off workload's at
+port's ``res_tready`` (+34.6 ps into the skid buffer's clock gate) and at
+``ref_tdata`` (+35.0 ps into the lane port), so the budgets of those inputs
+are the ones to keep. Power is the sign-off workload's at
 the typical corner: the top's figure holds the four slices and the
 statistics partition, whose SRAMs take about 147 mW of it.
 
@@ -234,18 +232,21 @@ one chain of every partition, chain 6 passes chains 6 and 7 of every
 partition, and chain 7 holds the ``ring_clk`` flops alone. A chain whose
 length is odd inverts, because every scan flop drives its next one from QN.
 
-====== ============ ================ =================
-chain  clock        length, base     length, clipping
-====== ============ ================ =================
-0      ``clk``      3,336            3,336
-1      ``clk``      3,337            3,337
-2      ``clk``      3,341            3,341
-3      ``clk``      3,337            3,337
-4      ``clk``      3,337            3,337
-5      ``clk``      3,341            3,341
-6      ``clk``      6,345            6,389
-7      ``ring_clk`` 336              336
-====== ============ ================ =================
+====== ============ ============ ============ ============
+chain  clock        base         all-layer    metal-only
+====== ============ ============ ============ ============
+0      ``clk``      3,337        3,337        3,337
+1      ``clk``      3,337        3,337        3,337
+2      ``clk``      3,341        3,341        3,341
+3      ``clk``      3,337        3,337        3,337
+4      ``clk``      3,337        3,337        3,345
+5      ``clk``      3,341        3,341        3,349
+6      ``clk``      6,345        6,389        6,373
+7      ``ring_clk`` 344          344          344
+====== ============ ============ ============ ============
+
+The lengths are those of make signoff 8 (``make checks``,
+``checks-eco``, ``checks-metal``).
 
 ``make checks`` shifts a pattern through every chain of the final netlists
 of every level, and ``make checks-eco`` those of the clipping revision.

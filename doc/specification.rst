@@ -739,18 +739,18 @@ level               estimate  synthesis placed      of them taps   placed
 =================== ========= ========= =========== ======= ====== =========
 ``ahm_slice``       24,000    20,152    27,005      247     3,498  30,503
 ``ahm_stats``       20,000    19,022    21,225      234     1,138  22,363
-``ahm_top``         10,000    7,668     14,553      195     8,709  23,262
-four slices, stats  126,000   107,298   143,798     1,417   23,839 167,637
+``ahm_top``         10,000    7,729     15,630      195     8,709  24,339
+four slices, stats  126,000   107,359   144,875     1,417   23,839 168,714
 and top
 =================== ========= ========= =========== ======= ====== =========
 
-With the 35 SRAM macros the design has 167,672 placed instances, 1,417 of
-them spare cells; without the spares, 166,255. The clipping revision adds
+With the 35 SRAM macros the design has 168,749 placed instances, 1,417 of
+them spare cells; without the spares, 167,332. The clipping revision adds
 54 cells to each slice (the change's 53 and one hold delay cell of its
 timing ECO) and removes 13 that are left without loads (27,046 placed
 cells), and leaves the top's own cells as they are. The figures come from
-make signoff 4 (synthesis from sign-off's ``size`` check, placed cells from
-the final DEFs, ``runs/make_signoff_4.rst``); release 1.0 had 164,871
+make signoff 8 (synthesis from sign-off's ``size`` check, placed cells from
+the final DEFs, ``runs/make_signoff_8.rst``); release 1.0 had 164,871
 standard cells with taps and no spares.
 
 Spare cells

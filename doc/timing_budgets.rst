@@ -117,8 +117,8 @@ The partitions' layouts are kept, so each bus past 150 ps (3 ns in
 ``shift``) takes the largest figure over the four slices (or ``u_stats``) on
 the base top's layout, plus 10 ps, rounded up to 10 ps. The revised tops
 keep the base top's own layout, and their figures differ from its figures by
-far less than those 10 ps, which also cover small changes in the top's
-extraction; the driving cell's delay, which sign-off adds after the budget,
+less than those 10 ps (the all-layer top keeps 6.1 ps of margin in make
+signoff 8), which also cover small changes in the top's extraction; the driving cell's delay, which sign-off adds after the budget,
 is further margin. ``scripts/restate_budgets.py`` writes the budgets from the
 flat timing tables into ``constraints/LEVEL.MODE.restated.sdc``, which
 sign-off reads after the layout's constraints for every revision of the

@@ -16,7 +16,12 @@ signoff 5, a clean checkout of the release commit 5377557 of release 1.2.
 The rows ``boundary 1`` to ``flat top_metal 2`` are single runs at commit
 5d0332b on make signoff 5's base layouts, and the rows from ``ahm_stats
 sign 8`` on come from make signoff 6, a clean checkout of the release
-commit 2bd1e3c of release 1.3.
+commit 2bd1e3c of release 1.3. The rows ``ahm_top sign 9`` and
+``boundary 3`` come from make signoff 7, a clean checkout of commit cc05093
+stopped after the top's sign-off, and the rows from ``ahm_stats sign 9`` on
+from make signoff 8, a clean checkout of the release commit 61680d9 of
+release 1.4. The boundary rows give the least margin against the budgets in
+the hold column.
 From those rows on, the overflow column gives the
 last global route's gcell edges over their adjusted capacity (all with
 free tracks) and the DRC column the router's violations after detailed
@@ -101,4 +106,16 @@ flat top_metal 3  flat timing     +4.8   0      +8.9   as ahm_top        0      
 boundary 2        budgets, 3 tops (none) (none) +7.2   as ahm_top        0       161,049    ``make_signoff_6.rst``
 handoff 6         hand-off views  +26.4  0      +12.8  as ahm_top        0       161,049    ``make_signoff_6.rst``
 release 5         release bars    +26.4  0      +12.8  as ahm_top        0       161,049    ``release_5.rst``
+ahm_top sign 9    whole sign-off  +34.6  0      +13.0  1 gcell edge      0       161,049    ``make_signoff_7.rst``
+boundary 3        budgets, base   (none) (none) -63.3  as ahm_top        0       161,049    ``make_signoff_7.rst``
+ahm_stats sign 9  whole sign-off  +40.8  0      +7.7   as release 1.2    0       5,946      ``make_signoff_8.rst``
+ahm_slice sign 9  whole sign-off  +26.7  0      +10.1  as release 1.2    0       26,062     ``make_signoff_8.rst``
+slice_eco 8       whole sign-off  +26.7  0      +10.1  as release 1.2    0       26,062     ``make_signoff_8.rst``
+slice_metal 4     whole sign-off  +26.7  0      +9.0   as ahm_slice      0       26,062     ``make_signoff_8.rst``
+ahm_top sign 10   whole sign-off  +34.6  0      +13.0  1 gcell edge      0       161,049    ``make_signoff_8.rst``
+top_eco 8         whole, OPEN     +34.6  0      +13.0  as ahm_top        0       161,049    ``make_signoff_8.rst``
+top_metal 3       whole, OPEN     +34.6  0      +13.0  as ahm_top        0       161,049    ``make_signoff_8.rst``
+flat top_metal 4  flat timing     +26.7  0      +9.0   as ahm_top        0       161,049    ``make_signoff_8.rst``
+boundary 4        budgets, 3 tops (none) (none) +6.1   as ahm_top        0       161,049    ``make_signoff_8.rst``
+handoff 7         hand-off views  +34.6  0      +13.0  as ahm_top        0       161,049    ``make_signoff_8.rst``
 ================= =============== ====== ====== ====== ================= ======= ========== =============================
