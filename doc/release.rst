@@ -22,6 +22,12 @@ release commit    what it adds
                   boundary and restated, the clock leaves check mended; every
                   own check passes in the release run (make signoff 6,
                   ``runs/make_signoff_6.rst``)
+1.4     61680d9   the top's lane and result handshakes closed from
+                  registers on a core reset, ``PASS_CYCLES_HI`` latched by
+                  the ``PASS_CYCLES_LO`` read, the routing stage's
+                  incremental session around legalization, and partition
+                  budgets restated from the new top (make signoff 8,
+                  ``runs/make_signoff_8.rst``)
 ======= ========= ============================================================
 
 Each release is rebuilt from a clean checkout of its commit by
@@ -29,6 +35,101 @@ Each release is rebuilt from a clean checkout of its commit by
 project's own checks and writes the hand-off views. Commits after a
 release's commit that change only ``runs/`` and ``doc/`` and the README
 leave its layouts and views as they are.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 61680d9, the commit that make signoff 8 built from a
+clean checkout on an empty build folder; later commits hold records and
+documents only.
+
+Contents
+~~~~~~~~
+
+======================= ===================================================
+item                    where
+======================= ===================================================
+hand-off views          ``make handoff``: ``build/handoff/base``,
+                        ``build/handoff/clip`` and ``build/handoff/metal``,
+                        each with ``manifest.json``
+integration notes       ``doc/integration.rst``: the core reset at the
+                        ports, the restated partition budgets, chain
+                        lengths
+restated budgets        ``constraints/*.restated.sdc`` and the partitions'
+                        sign-off entries, written by
+                        ``scripts/restate_budgets.py``; the timing budgets
+                        document
+clipping ECO            ``doc/eco.rst`` (both clipping revisions),
+                        ``eco/clip.patch``
+sign-off configuration  ``signoff/``, with the locked limits
+run records             ``runs/``: ``make_signoff_8.rst``,
+                        ``make_signoff_7.rst``, ``reset_handshake_1.rst``
+======================= ===================================================
+
+What changed from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``lane_tready`` and ``res_tvalid`` are registers. The synchronized core
+  reset clears them at the first ``clk`` edge after ``rst_n`` falls, and a
+  closing flag holds the result port until the pipelined reset arrives, so
+  a short core reset no longer reopens the lane port early or offers a
+  word of the reset pass, and neither port changes between clock edges. A
+  transfer at that first edge completes on both sides and is lost with the
+  reset (interface document, Top ports).
+- A read of ``PASS_CYCLES_LO`` latches the high byte of the same copy,
+  which ``PASS_CYCLES_HI`` returns; it reads 0 after a ring reset until the
+  first such read.
+- The routing stage's incremental global route now spans the legalization
+  after timing repair. Legalization moved no cell at any level in make
+  signoff 8, so no layout changed with it.
+- The top's layout is new. The slice's and the statistics partition's are
+  release 1.3's byte for byte. The partition budgets are restated from the
+  new top by ``scripts/restate_budgets.py``, and every revision of the
+  partitions is signed off against them.
+- The documents were corrected where they said what the design does not do
+  or left a tested behaviour open (four hazards for finding R2's stream,
+  578 cycles to ``lane_tready``, ``rst_n`` on the north edge, the scan
+  ports' functional budgets and ten more).
+
+Sign-off
+~~~~~~~~
+
+==================== ============== ====== ========== ========= ======== =========
+level                verdict        checks setup, SS  hold, FF  IR drop  release
+==================== ============== ====== ========== ========= ======== =========
+``ahm_slice``        SIGNOFF PASS   28     +26.7 ps   +10.1 ps  0.531%   PASS (29)
+``ahm_stats``        SIGNOFF PASS   28     +40.8 ps   +7.7 ps   1.056%   PASS (29)
+``ahm_top``          SIGNOFF PASS   30     +34.6 ps   +13.0 ps  0.631%   PASS (31)
+``ahm_slice_eco``    SIGNOFF PASS   29     +26.7 ps   +10.1 ps  0.531%   PASS (30)
+``ahm_top_eco``      SIGNOFF OPEN   30     +34.6 ps   +13.0 ps  0.631%   not run
+``ahm_slice_metal``  SIGNOFF PASS   29     +26.7 ps   +9.0 ps   0.531%   PASS (30)
+``ahm_top_metal``    SIGNOFF OPEN   30     +34.6 ps   +13.0 ps  0.631%   not run
+==================== ============== ====== ========== ========= ======== =========
+
+The sign-offs are make signoff 8's, with ``--record``; the release column
+gives ``signoff run --release`` on that run's databases, one level at a
+time (``runs/release_6.rst``); it was not run at the two revised tops,
+whose ``frozen`` row fails a release. ``make checks``, ``make checks-eco``
+and ``make checks-metal`` passed in the run, with flat timing of the three
+tops in both modes at SS and FF and the boundary check on each (least
+margin 6.1 ps).
+
+Open items
+~~~~~~~~~~
+
+- Both revised tops' ``frozen`` check is a ``tool:`` row of
+  ``signoff/pending``; sign-off 1.6d still stops on it in this run.
+  ``make check-top-eco-unchanged`` compares their files with the base
+  top's and passes for both.
+- The restated budgets hold for this top layout alone; a new top layout
+  needs them measured again and the partitions signed off again.
+- The partitions' hand-off constraints carry the layout's 150 ps port
+  budgets; the restated budgets are in ``constraints/`` and in the timing
+  budgets document, not in the hand-off files.
+- The statistics partition's hold is +7.7 ps, under the flow's 10 ps kept
+  for flat timing (it passes; flat hold inside reads +10.1 ps).
+- The port registers that close on a core reset sample the asynchronously
+  asserted synchronized reset directly (README, open items).
 
 Release 1.3
 -----------

@@ -825,11 +825,12 @@ level         groups beside                              grid    tile (um)      
 
 One tile of the slice lies on its macros and holds no group, so the slice
 has 19 groups of 13 cells, the statistics partition 18 and the top 15:
-247, 234 and 195 spare cells, 0.91%, 1.10% and 1.34% of the level's
-standard cells and 0.83%, 0.91% and 1.21% of their area. In make signoff 4
-the furthest cells lie 39.8, 21.3 and 142.7 um from a group
-(``runs/make_signoff_4.rst``; the groups' places are in
-``runs/spare_groups_4.rst``).
+247, 234 and 195 spare cells, 0.91%, 1.10% and 1.25% of the level's
+standard cells in make signoff 8, where the furthest cells lie 39.8, 21.3
+and 142.9 um from a group (``make check-spares``,
+``runs/make_signoff_8.rst``). In make signoff 4 they were 0.83%, 0.91% and
+1.21% of the standard-cell area (``runs/make_signoff_4.rst``; the groups'
+places are in ``runs/spare_groups_4.rst``).
 
 Tracks at the top
 ~~~~~~~~~~~~~~~~~

@@ -118,4 +118,5 @@ top_metal 3       whole, OPEN     +34.6  0      +13.0  as ahm_top        0      
 flat top_metal 4  flat timing     +26.7  0      +9.0   as ahm_top        0       161,049    ``make_signoff_8.rst``
 boundary 4        budgets, 3 tops (none) (none) +6.1   as ahm_top        0       161,049    ``make_signoff_8.rst``
 handoff 7         hand-off views  +34.6  0      +13.0  as ahm_top        0       161,049    ``make_signoff_8.rst``
+release 6         release bars    +34.6  0      +13.0  as ahm_top        0       161,049    ``release_6.rst``
 ================= =============== ====== ====== ====== ================= ======= ========== =============================
