@@ -129,8 +129,11 @@ port           side    period                notes
 
 Both resets may be asserted at any time and for any length, and each may be
 asserted alone. ``lane_tready`` and ``res_tvalid`` come from registers and
-fall at the first ``clk`` edge after ``rst_n`` falls, and a beat or word
-transferred at that edge is lost with the reset. After ``rst_n`` is released the core stretches its
+fall at the first ``clk`` edge after ``rst_n`` falls, or at the second where
+``rst_n`` falls just before an edge. Transfers up to the first ``clk`` edge
+after ``rst_n`` falls, or up to the second where it falls just before an
+edge, complete on both sides and are lost with the reset (interface
+document, Top ports). After ``rst_n`` is released the core stretches its
 reset to at least 64 cycles, clears every bank and asks the ring for a fresh
 commit. ``lane_tready`` rises only when all of this is done, and
 ``CORE_STATUS`` bit 0 shows it on the ring. The FFT must hold its first

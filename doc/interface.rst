@@ -54,12 +54,14 @@ port            dir width clock        side  budget     meaning
 Both resets are asserted asynchronously and released through a synchronizer.
 ``lane_tready`` and ``res_tvalid`` come from registers and change only on
 ``clk`` edges. Both fall at the first ``clk`` edge after ``rst_n`` falls, or
-at the second where ``rst_n`` falls just before an edge, and a transfer at
-that edge completes and is lost with the reset, like the beats and words
-already inside. From then on ``lane_tready`` stays low until the core is
-ready again, no sooner than 578 cycles after ``rst_n`` rises, and
-``res_tvalid`` stays low until a new pass offers its first word. In ``shift`` every clock runs at 100 MHz and the scan ports carry the
-eight top-level chains.
+at the second where ``rst_n`` falls just before an edge. Transfers up to the
+first ``clk`` edge after ``rst_n`` falls, or up to the second where it falls
+just before an edge, complete on both sides and are lost with the reset,
+like the beats and words already inside. From then on ``lane_tready`` stays
+low until the core is ready again, no sooner than 578 cycles after ``rst_n``
+rises, and ``res_tvalid`` stays low until a new pass offers its first word.
+In ``shift`` every clock runs at 100 MHz and the scan ports carry the eight
+top-level chains.
 
 Slice ports
 -----------
@@ -244,7 +246,9 @@ node  reg  name                access reset   contents
 1-4   2    ``CLIP_COUNT``      R      0       clipped samples (zero in the base revision)
 1-4   3    ``READY``           R      0       bit 0: bank clear done
 5     0    ``PASS_COUNT``      R      0       passes that gave results, counted when the
-                                              last word of the pass is transferred
+                                              last word of the pass enters the result
+                                              port, which is before its transfer while
+                                              ``res_tready`` is low
 5     1    ``OVERRUN_COUNT``   R      0       passes aborted, dropped or unclean
 5     2    ``PASS_CYCLES_LO``  R      0       length of the last pass, bits 7:0
 5     3    ``PASS_CYCLES_HI``  R      0       bits 15:8 of the copy that the last read of
@@ -362,9 +366,11 @@ must accept each of them.
      -
    * - ``rst_n`` falling in a cycle with ``lane_tvalid`` or ``res_tvalid``
        high
-     - A transfer at the next ``clk`` edge completes on both sides and is
-       lost with the reset. No transfer completes after it until the core is
-       ready again (lane port) or a new pass streams (result port). A beat
+     - Transfers up to the first ``clk`` edge after ``rst_n`` falls, or up
+       to the second where it falls just before an edge, complete on both
+       sides and are lost with the reset (Top ports). No transfer completes
+       after them until the core is ready again (lane port) or a new pass
+       streams (result port). A beat
        offered then is not taken and stays offered under the AXI4-Stream
        rules.
      -

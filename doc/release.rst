@@ -70,11 +70,13 @@ What changed from release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``lane_tready`` and ``res_tvalid`` are registers. The synchronized core
-  reset clears them at the first ``clk`` edge after ``rst_n`` falls, and a
-  closing flag holds the result port until the pipelined reset arrives, so
-  a short core reset no longer reopens the lane port early or offers a
-  word of the reset pass, and neither port changes between clock edges. A
-  transfer at that first edge completes on both sides and is lost with the
+  reset clears them at the first ``clk`` edge after ``rst_n`` falls, or at
+  the second where it falls just before an edge, and a closing flag holds
+  the result port until the pipelined reset arrives, so a short core reset
+  no longer reopens the lane port early or offers a word of the reset
+  pass, and neither port changes between clock edges. Transfers up to the
+  first ``clk`` edge after ``rst_n`` falls, or up to the second where it
+  falls just before an edge, complete on both sides and are lost with the
   reset (interface document, Top ports).
 - A read of ``PASS_CYCLES_LO`` latches the high byte of the same copy,
   which ``PASS_CYCLES_HI`` returns; it reads 0 after a ring reset until the

@@ -561,7 +561,8 @@ synchronous release. The core reset is stretched to at least 64 ``clk``
 cycles after its release is synchronized, then reaches the partitions through
 a register pipeline as a synchronous reset. The synchronized reset also
 clears the registers behind ``lane_tready`` and ``res_tvalid`` at the first
-``clk`` edge after ``rst_n`` falls, ahead of the pipeline, and a flag holds
+``clk`` edge after ``rst_n`` falls, or at the second where it falls just
+before an edge, ahead of the pipeline, and a flag holds
 the result port closed until the pipelined reset reaches it (interface
 document, Top ports).
 

@@ -206,9 +206,15 @@ Open (each with its figure in `signoff/pending` where the command judges it):
   core reset with no second stage, as the close at the first edge needs. A
   fall of `rst_n` just before an edge can leave them metastable for that
   cycle; the FFT and the result sink see the same register as the port's
-  own logic, and the port is closed at the next edge either way.
+  own logic, and the port is closed at the next edge either way. The
+  bench runs RTL and netlists with no cell or wire delay, so the ports
+  always close at the first edge there, and the main bench's reset
+  rule (`core_reset_edge` in `tb/ahm_tb.sv`) counts a transfer at that
+  edge as lost but not one at the second: the second-edge close is not
+  simulated.
 - Both revised tops' `frozen`, a `tool:` row each (see above), tried again
-  with sign-off 1.6d in make signoff 8; it still stops.
+  with sign-off 1.6d in make signoff 8, and at `ahm_top_eco` alone on make
+  signoff 8's databases (`runs/frozen_retry_1.rst`); it still stops.
 - `signoff run --release` at `ahm_top_eco` and `ahm_top_metal` was not run for release 1.4 (their `frozen` row fails it).
 - The statistics partition's hold is +7.7 ps in its sign-off, under the
   10 ps that the flow keeps in hand for flat timing; it has no timing ECO.
